@@ -1,0 +1,21 @@
+# Kabosu-RXV block build
+
+SHELL := /bin/bash
+export FLOW_HOME ?= /opt/orfs/flow
+export PDK_ROOT ?= /opt/pdk
+
+.PHONY: all ci signoff help
+all: help
+
+help:
+	@echo "make bench        testbench runs on the RTL (Verilator)"
+	@echo "make model        Murphi models (rumur), outside CI"
+	@echo "make synth place  flow through global placement"
+	@echo "make ci           what CI runs"
+	@echo "make signoff      every level to GDS, then signoff and the project's checks"
+
+include model/model.mk
+include tb/bench.mk
+include flow/rxv.mk
+include scripts/checks.mk
+include signoff/signoff.mk

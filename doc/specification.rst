@@ -1,0 +1,357 @@
+Kabosu-RXV specification
+========================
+
+The block ``rxv`` (top module ``rxv_top``) is the RoCEv2 reliable-connection
+receive validator of one port of a 400 GbE RDMA NIC. It takes a 512-bit,
+two-segment stream from the header front end and checks every packet for its
+ICRC, PSN, opcode order, R_Key, rights and bounds against a per-queue-pair
+context. Each beat leaves with a verdict on its last segment, and a 96-bit
+descriptor is queued for the transport engine. A 576-bit host-fabric bus is
+piped through the block from south to north on its own clock. The target is
+ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C), about 50,000 instances, with four
+``fakeram_256x64`` and four ``fakeregfile_128x64`` macros and no
+``fakeram_256x128``.
+
+What is seen at the ports and registers is given in :doc:`interface`. This
+note gives the structure behind it, the clocking, the floorplan and the sizes
+and margins that the implementation is held to. The block is hardened flat as
+one level, because at this size a partition buys nothing and a flat level
+keeps the bank pairs, the hot-state loop and the pass-through channel in one
+placement.
+
+Function
+--------
+
+Every packet goes through these steps.
+
+#. The input register takes the beat (S0). Packet tracking opens and closes
+   packets per segment and finds truncated packets, runts and orphan ends.
+#. The aligner collects the IPv4, UDP, BTH, RETH and ImmDt fields of a packet
+   that starts in either segment. The header is complete on the packet's
+   second segment, which is the same beat for a packet that starts in
+   segment 0 and the next beat for one that starts in segment 1. At most one
+   header completes per beat, since the shortest packet (44 bytes) is longer
+   than a segment.
+#. A well-formed header makes a lookup. The QP valid bit, the static context
+   and the hot state are read, and the R_Key, rights and bounds are checked.
+#. The ICRC is computed per segment, combined across the segments and beats
+   of the packet, shifted to the packet's length and compared with its
+   trailer.
+#. When the packet's last beat reaches S6 the record commits. The PSN class,
+   the opcode order and the next hot state are decided there, because a
+   packet with a bad ICRC must not advance the expected PSN. Commits are in
+   packet order, one a cycle at most.
+#. The verdict joins the last beat in the output register (S7), the descriptor
+   is pushed and the hot state is written back.
+
+Pipeline
+~~~~~~~~
+
+Each stage is one ``clk_core`` cycle. A beat that holds the end of a header
+and the record that it starts move together through S2 to S5. A longer
+packet's record waits at S5 for its last beat.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 22 40 30
+
+   * - Stage
+     - Stream
+     - Header and context
+     - ICRC
+   * - S0
+     - input register
+     -
+     -
+   * - S1
+     -
+     - segment tracking, field capture
+     - masking, right alignment
+   * - S2
+     -
+     - header record, QP valid read, macro addresses
+     - per-segment CRC
+   * - S3
+     -
+     - bank-selected static context and hot state registered
+     - segment combine, accumulate
+   * - S4
+     -
+     - rights, R_Key, bounds, payload rules, response count
+     - length shift
+   * - S5
+     -
+     - forwarding merge, wait for the last beat
+     - trailer compare
+   * - S6
+     -
+     - commit, verdict, next hot state
+     -
+   * - S7
+     - output register with verdict
+     - descriptor push, hot write-back
+     -
+
+The beat passes eight registers, so a beat presented in cycle *t* leaves in
+cycle *t* + 8. The limit is 9 cycles, and the spare cycle is kept as margin.
+
+Two loops close in one cycle and cannot be pipelined. The ICRC accumulator at
+S3 adds each beat's combined CRC to the running value of the packet, and the
+commit at S6 takes the previous cycle's commit directly when the QP repeats.
+Everything else feeding them is prepared a stage earlier, and their logic and
+registers are placed together.
+
+Context store
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 8 52
+
+   * - Store
+     - Macro
+     - Count
+     - Organization
+   * - Static context
+     - ``fakeram_256x64``
+     - 4
+     - Two banks selected by QP bit 0, address QP bits 8:1. Each bank is a
+       pair holding bits 63:0 and 127:64.
+   * - Hot state
+     - ``fakeregfile_128x64``
+     - 4
+     - Four banks selected by QP bits 1:0, address QP bits 8:2, one read and
+       one write port
+   * - QP valid
+     - flops
+     - 512
+     - Cleared by the core reset, because the macros keep no reset value
+
+Both macros give read data 218 ps after the clock in their typical view. The
+static read is registered at S3 after the bank select, which leaves about
+650 ps for the select and the wire once the 10% derate of a typical-only view,
+the setup time and the uncertainty are taken off. The one-cycle read is met by
+placing each bank pair with its capture registers between its halves. A read
+of the regfile at the address that is written in the same cycle is never
+relied upon.
+
+The hot state read at S2 misses the commits that are still on their way to
+the regfile. A forwarding table of (QP, hot state) fills the gap. It takes
+only commits, one a cycle at most, and each entry expires after the number of
+cycles until its write-back can be read at S2, so it is never pushed out by
+count. The newest matching entry wins. A context load clears its QP's entries.
+
+A context load is taken into a one-entry holding register, and ``ctx_ready``
+comes straight from that register's empty flag. The 500 ps budgets at both
+ends of the port leave no time for a path from ``ctx_index`` to
+``ctx_ready``. The static part is written in the first cycle with no lookup on
+its static bank, and the hot part in the first cycle with no write-back on its
+hot bank. Every record of that QP in flight while the load is held is marked
+stale. It commits nothing, pushes no descriptor and gets ``CONTEXT_CHANGED``.
+So a load never waits for traffic on its own QP, and a record never mixes old
+and new context.
+
+Writing the two parts separately matters. With one single-beat packet every
+second cycle on one QP, the lookups fall in even cycles and the write-backs in
+odd ones, so a load that needed both banks free in one cycle would never be
+written, and the full holding register would stop every later load.
+
+Descriptor queue
+~~~~~~~~~~~~~~~~
+
+The queue is a flop FIFO of ``DESC_DEPTH`` entries (4 to 16). The depth is
+the sizing parameter of the block. The no-space decision at S6 reads the
+occupancy register at the start of the cycle and not ``desc_ready``, whose
+500 ps budget would otherwise reach the commit loop. While ``desc_ready``
+stays high every descriptor leaves in the cycle it appears, so the queue holds
+one entry at most and throughput holds at any depth.
+
+Registers and counters
+~~~~~~~~~~~~~~~~~~~~~~
+
+The register port runs on ``clk_reg``. A request crosses into ``clk_core``
+through a two-flop synchronizer, with the address and write data held stable
+by the handshake, and the acknowledge returns the same way. The counters are
+read in the core domain in the cycle the request arrives.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 22 52
+
+   * - Clock
+     - Period
+     - Uncertainty (setup, hold)
+     - Contents
+   * - ``clk_core``
+     - 1.000 ns
+     - 30 ps, 10 ps
+     - Stream pipeline, ICRC, context store and checker, descriptor queue,
+       counters, core side of the register bridge
+   * - ``clk_pt``
+     - 1.250 ns
+     - 35 ps, 10 ps
+     - The two pass-through stages
+   * - ``clk_reg``
+     - 5.000 ns
+     - 150 ps, 10 ps
+     - Register port and its side of the bridge
+
+The three clocks are asynchronous to each other. The only crossing is the
+register bridge. The request and the acknowledge each pass a two-flop
+synchronizer, and the address, write data and read data are held while the
+handshake is in flight, so they cross as qualified data. Every crossing path
+is bounded by a maximum delay of one destination period in the constraints.
+
+Core clock
+  400 GbE of 65-byte packets needs 0.88 GHz on 32-byte segments. A 65-byte
+  frame and its 20 bytes of preamble and gap take 1.7 ns at 400 Gb/s, and the
+  packet fills three segments, or 1.5 beats. The 1.0 GHz clock leaves 13% of
+  headroom to drain the burst that follows a pause.
+
+Resets
+  Each reset input goes to a two-flop reset synchronizer in its domain, and
+  the domain resets synchronously, because ASAP7 scan flops have no
+  asynchronous reset. A core reset also resets the register side of the
+  bridge, and a register reset the core side, each through a synchronizer of
+  the receiving domain. The minimum lengths and what each reset clears are in
+  :doc:`interface`.
+
+Modes
+  ``func`` runs the clocks above. ``shift`` runs every clock at 100 MHz with
+  ``scan_en`` and ``scan_mode`` at 1, and ``scan_mode`` holds the synchronized
+  resets inactive. Each scan chain stays within one clock domain, so no
+  lockup latch is needed. Clock gates take ``scan_en`` on their test enable.
+  The flow's own shift constraints leave ``scan_en`` free, because an ASAP7
+  clock gate with its test enable held at 1 passes no edge in OpenSTA and the
+  flow would then repair no hold behind it. Sign-off's shift mode holds it at
+  1.
+
+Scan
+  Chains are stitched by location after global placement, at most 400 flops
+  a chain and one domain a chain. The top has 28 chain ports.
+
+Port budgets
+~~~~~~~~~~~~
+
+Budgets are external delays from the mean clock arrival at the port
+registers. Every input goes straight to a register and every output comes
+straight from one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 14 54
+
+   * - Interface
+     - Side
+     - Budget
+     - Internal time at 1.0 GHz
+   * - ``rx_*``
+     - west
+     - 400 ps in
+     - 570 ps for the input buffer and wire to S0
+   * - ``tx_*``
+     - east
+     - 450 ps out
+     - 520 ps for clock-to-output and the wire from S7
+   * - ``desc_*``
+     - east
+     - 500 ps
+     - 470 ps each way, so ``desc_ready`` only enables the read pointer
+   * - ``ctx_*``
+     - west
+     - 500 ps
+     - 470 ps each way, so ``ctx_ready`` comes from a flop
+   * - ``pt_*``
+     - south in, north out
+     - 625 ps
+     - 590 ps of the 1.25 ns period each way, so each stage sits at its edge
+   * - ``reg_*``
+     - north
+     - 2.5 ns
+     - 2.35 ns each way
+
+Floorplan
+---------
+
+The outline is a rectangle with height 1.25 times width at 52% utilization
+(standard cells, taps and macros over the core). The outline is fixed at RTL
+freeze from the synthesized area, and the figures in the README name the run
+that gave them. The macros take 3,933 um2 (4 x 16.72 x 42 um and
+4 x 8.36 x 33.6 um).
+
+* The beat pipeline runs west to east through a middle band, with the aligner
+  and ICRC in its west half and the context logic in its east half. ``rx_*``
+  pins are on the west edge and ``tx_*`` on the east edge, over the middle of
+  the height and in bit order.
+* The static-context row lies north of the band. Each bank pair has its low
+  half mirrored (MY) and its high half not, so their pins face each other
+  across a channel of about 12 um, where the capture register and bank select
+  sit. ``ctx_*`` pins are on the west edge north of the stream.
+* The hot-state row lies south of the band, as two mirrored pairs with their
+  own channels under the static channels. The S6 loop sits at the band's edge
+  next to them. ``desc_*`` pins are on the east edge south of the stream.
+* ``pt_in[i]`` is on the south edge and ``pt_out[i]`` on the north edge at the
+  same x, ascending west to east, spread over the width outside the macro
+  channels. Stage 1 is a band of flops along the south edge and stage 2 along
+  the north edge. The wires between them run on M5 and M7, which the macros
+  leave free, and the 512-bit stream runs on M4 and M6, so the two buses cross
+  on orthogonal layers.
+* ``reg_*`` pins are at the west end of the north edge. Test pins and
+  ``clk_pt`` are on the south edge.
+* Signals use M1 to M7. M8 and M9 carry power only.
+
+Power grid
+~~~~~~~~~~
+
+M1 and M2 rails, M5 and M6 straps, M7 straps to step up, and an M8 and M9
+mesh. The macros' M4 supply pins join M5 straps over them. We estimate 50 to
+70 mW at TT, 22 mW of it in the macros, so the 3% limit (21 mV at 0.7 V) needs
+the full mesh. The drop is analysed with feed points on the M9 straps under
+16 um bump pads at a 40 um pitch for each rail. That bump map is an
+assumption about the chip, and the integration notes state it. The macros are
+taken at 3 mW for each ``fakeram_256x64`` and 2.5 mW for each
+``fakeregfile_128x64``.
+
+Clock structure
+~~~~~~~~~~~~~~~
+
+``clk_core`` enters on the west edge. The eight macros hang on the register
+tree rather than a separate macro tree, so that the S2 address registers and
+S3 capture registers see the macro clock within the register skew. The tool
+would otherwise put them on a tree of their own. ``clk_pt`` serves two flop
+bands 160 um apart, and ``clk_reg`` a small cluster at the north-west.
+
+Threshold voltage
+~~~~~~~~~~~~~~~~~
+
+LVT is used for flops, the clock tree and most logic, and SLVT only where
+slack needs it. SLVT is held to 32% of cells at most.
+
+Size
+----
+
+The planned size is about 50,000 instances. The beat pipeline alone holds
+about 4,300 flops (8 stages of 512 data bits and their segment fields), the
+pass-through bus 1,152, and the ICRC and context pipeline most of the rest.
+Taps and end caps (about 4,500), hold buffers (3,000 to 4,500, most at the
+macro inputs) and the clock tree (about 600) come on top of the synthesized
+cells. ``DESC_DEPTH`` moves the count by about 3,000 cells over its range and
+is set within it to come nearest the planned size. Nothing is added to reach a
+size.
+
+Verification
+------------
+
+* Two Murphi models check the RC message exchange and the context pipeline
+  cycle by cycle (:doc:`models`).
+* The self-checking testbench is written from :doc:`interface` by an author
+  other than the RTL's, with a reference model as its scoreboard. One run is
+  a sustained workload of 64-byte packets, one a cycle, that measures the
+  throughput and the latency and gives the activity for power.
+* Sign-off is the installed ``signoff`` command with the configuration in
+  ``signoff/rxv.toml``. The project's own scripts cover the scan shift
+  simulation through every chain, a four-state simulation after reset, the
+  SLVT share, the floorplan and scan targets and the withdrawn macro.

@@ -1,0 +1,49 @@
+# Swap every flop for its scan twin and tie its scan enable to scan_en.
+# OpenROAD's scan_replace crashes on ASAP7, so this is done in odb. The twins keep D, CLK and QN.
+source $::env(RXV_HOOKS)/scan_map.tcl
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+
+set scan_en [$block findBTerm scan_en]
+if {$scan_en eq "NULL"} {
+  utl::error FLW 920 "the top has no scan_en port"
+}
+set enable_net [$scan_en getNet]
+
+set swapped 0
+set kept {}
+foreach inst [lsort [$block getInsts]] {
+  set master [$inst getMaster]
+  if {![$master isSequential]} continue
+  set twin [scan_twin [$master getName]]
+  if {$twin eq ""} {
+    if {![$master isBlock] && ![string match ICG* [$master getName]]} {
+      lappend kept "[$inst getName] ([$master getName])"
+    }
+    continue
+  }
+  # swapMaster needs equal pin counts, so the flop is made again under its own name
+  set name [$inst getName]
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL"} {
+      lappend nets [[$iterm getMTerm] getName] [$iterm getNet]
+    }
+  }
+  odb::dbInst_destroy $inst
+  set inst [odb::dbInst_create $block [$db findMaster $twin] $name]
+  if {$inst eq "NULL"} {
+    utl::error FLW 921 "cannot make $name as $twin"
+  }
+  foreach {pin net} $nets {
+    [$inst findITerm $pin] connect $net
+  }
+  [$inst findITerm SE] connect $enable_net
+  incr swapped
+}
+
+puts "Scan: $swapped flops swapped to scan flops"
+if {[llength $kept]} {
+  utl::error FLW 922 "[llength $kept] registers have no scan twin: [lrange $kept 0 9]"
+}

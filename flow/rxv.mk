@@ -1,0 +1,79 @@
+# ORFS flow of rxv_top. Included by the top-level Makefile, or run as make -f flow/rxv.mk TARGET.
+
+RXV_ROOT  := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+FLOW_HOME ?= /opt/orfs/flow
+RXV_BUILD ?= build/flow
+RXV_WORK  := $(abspath $(RXV_ROOT)/$(RXV_BUILD))
+RXV_RESULTS := $(RXV_WORK)/results/asap7/rxv/base
+RXV_THREADS := 6
+
+# Yosys maps flops to DFFHQx4, which has no scan twin. The platform overwrites this list, so it goes on the command line.
+RXV_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+RXV_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(RXV_ROOT)/flow/config.mk \
+  WORK_HOME=$(RXV_WORK) \
+  NUM_CORES=$(RXV_THREADS) \
+  DONT_USE_CELLS="$(RXV_DONT_USE)" \
+  $(if $(RXV_VERILOG_FILES),RXV_VERILOG_FILES="$(abspath $(RXV_VERILOG_FILES))")
+
+# TECHNOLOGY
+$(RXV_WORK)/tech/macros.mk: $(RXV_ROOT)/flow/tech/macros.tcl
+	mkdir -p $(dir $@)
+	tclsh $< $(FLOW_HOME)/platforms/asap7 $@ fakeram_256x64 fakeregfile_128x64
+
+.PHONY: flow-tech
+flow-tech: $(RXV_WORK)/tech/macros.mk
+
+# The guard reads the RTL on its own ahead of synthesis, so that a withdrawn macro is named
+# instead of surfacing as an unknown module. Synthesis repeats it on the design it read.
+.PHONY: flow-withdrawn
+flow-withdrawn: flow-tech
+	$(RXV_ORFS) run-yosys WITHDRAWN_STANDALONE=1 RUN_YOSYS_ARGS="-q -c $(RXV_ROOT)/flow/tech/withdrawn_guard.tcl"
+
+# Expected to fail: a deliberate reference to the withdrawn macro.
+.PHONY: flow-withdrawn-case
+flow-withdrawn-case: flow-tech
+	$(RXV_ORFS) run-yosys WITHDRAWN_STANDALONE=1 DESIGN_NAME=withdrawn_macro_ref \
+	  RXV_VERILOG_FILES=$(RXV_ROOT)/tests/cases/withdrawn_macro_ref.sv \
+	  RUN_YOSYS_ARGS="-q -c $(RXV_ROOT)/flow/tech/withdrawn_guard.tcl"
+
+# STAGES
+.PHONY: synth floorplan place place-gp cts route finish
+synth: flow-withdrawn
+	$(RXV_ORFS) synth
+
+floorplan: synth
+	$(RXV_ORFS) floorplan
+
+place-gp: floorplan
+	$(RXV_ORFS) $(RXV_RESULTS)/3_3_place_gp.odb
+
+place: floorplan
+	$(RXV_ORFS) place
+
+cts: place
+	$(RXV_ORFS) cts
+
+route: cts
+	$(RXV_ORFS) route
+
+finish: route
+	$(RXV_ORFS) finish
+
+# CHECKS THROUGH GLOBAL PLACEMENT
+RXV_EARLY_OUT ?= build/signoff/rxv.early
+
+.PHONY: flow-check flow-early flow-ci
+flow-check: place-gp
+	cd $(RXV_ROOT) && RXV_RESULTS=$(RXV_RESULTS) RXV_PIN_TABLE=flow/pins/rxv_pins.txt \
+	  openroad -exit -no_init -threads $(RXV_THREADS) scripts/check_floorplan.tcl
+
+flow-early: place-gp
+	cd $(RXV_ROOT) && signoff run signoff/rxv.toml --early $(RXV_RESULTS)/3_3_place_gp.odb --out $(RXV_EARLY_OUT)
+
+flow-ci: flow-check flow-early
+
+.PHONY: flow-clean
+flow-clean:
+	rm -rf $(RXV_WORK)/results $(RXV_WORK)/logs $(RXV_WORK)/reports $(RXV_WORK)/objects

@@ -1,0 +1,93 @@
+FLOW_HOME ?= /opt/orfs/flow
+ASAP7_HOME := $(FLOW_HOME)/platforms/asap7
+CHECKS_BUILD ?= build/checks
+CHECKS_THREADS ?= 2
+FLOW_RESULTS ?= $(firstword $(wildcard build/flow/results/asap7/*/base))
+
+# Newest database of the flow, first found in this order
+flow_database = $(firstword $(wildcard $(addprefix $(FLOW_RESULTS)/,$(1))))
+
+ASAP7_CELL_LEFS := $(ASAP7_HOME)/lef/asap7_tech_1x_201209.lef \
+                   $(ASAP7_HOME)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+                   $(ASAP7_HOME)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+                   $(ASAP7_HOME)/lef/asap7sc7p5t_28_R_1x_220121a.lef
+
+.PHONY: checks checks-selftest
+checks: check-slvt check-scan-shift check-x-after-reset
+checks-selftest: check-slvt-selftest check-scan-shift-selftest check-x-after-reset-selftest
+
+# SLVT SHARE
+SLVT_DB ?= $(call flow_database,6_final.odb 5_route.odb 4_cts.odb 3_place.odb 3_5_place_dp.odb)
+
+.PHONY: check-slvt check-slvt-selftest
+check-slvt:
+	@[ -n "$(SLVT_DB)" ] || { echo "FAIL check-slvt no placed or final database under $(or $(FLOW_RESULTS),build/flow)"; exit 1; }
+	SLVT_ODB=$(SLVT_DB) \
+	  openroad -exit -no_init -no_splash -threads $(CHECKS_THREADS) scripts/check_slvt.tcl
+
+# A small DEF of our own with 7 of 10 logic cells in SLVT must fail. Its 12
+# tap, fill and decap cells are LVT and would bring the share under the limit
+# if they were counted.
+check-slvt-selftest:
+	mkdir -p $(CHECKS_BUILD)
+	SLVT_DEF=tests/cases/slvt_heavy.def \
+	SLVT_LEFS="$(wordlist 1,3,$(ASAP7_CELL_LEFS))" \
+	  openroad -exit -no_init -no_splash -threads $(CHECKS_THREADS) scripts/check_slvt.tcl \
+	  > $(CHECKS_BUILD)/slvt-selftest.log 2>&1; \
+	  status=$$?; cat $(CHECKS_BUILD)/slvt-selftest.log | grep check-slvt; \
+	  if [ $$status -ne 0 ] && grep -q '^FAIL check-slvt SLVT share 70.00%' $(CHECKS_BUILD)/slvt-selftest.log; \
+	  then echo "PASS check-slvt-selftest"; else echo "FAIL check-slvt-selftest"; exit 1; fi
+
+# SCAN SHIFT
+SCAN_DB ?= $(call flow_database,6_final.odb 5_route.odb 4_cts.odb 3_place.odb 3_5_place_dp.odb 3_3_place_gp.odb)
+
+.PHONY: check-scan-shift check-scan-shift-selftest
+check-scan-shift:
+	@[ -n "$(SCAN_DB)" ] || { echo "FAIL check-scan-shift no placed or final database under $(or $(FLOW_RESULTS),build/flow)"; exit 1; }
+	SCAN_ODB=$(SCAN_DB) \
+	SCAN_OUT=$(CHECKS_BUILD)/scan-shift CHECK_THREADS=$(CHECKS_THREADS) \
+	  scripts/check_scan_shift.sh
+
+# Chain 0 of the case is good, chain 1 breaks, chain 2 has a flop whose scan
+# enable is tied low and chain 3 mixes two clocks. Each must be found.
+check-scan-shift-selftest:
+	mkdir -p $(CHECKS_BUILD)
+	SCAN_NETLIST=tests/cases/scan_chain_broken.v SCAN_TOP=rxv_top \
+	SCAN_LEFS="$(ASAP7_CELL_LEFS)" \
+	SCAN_OUT=$(CHECKS_BUILD)/scan-shift-selftest CHECK_THREADS=$(CHECKS_THREADS) \
+	  scripts/check_scan_shift.sh > $(CHECKS_BUILD)/scan-shift-selftest.log 2>&1; \
+	  status=$$?; cat $(CHECKS_BUILD)/scan-shift-selftest.log; \
+	  log=$(CHECKS_BUILD)/scan-shift-selftest.log; \
+	  if [ $$status -ne 0 ] && grep -q '^FAIL check-scan-shift' $$log \
+	    && grep -q '^chain 0 length 3 invert 0: 256 bits arrived' $$log \
+	    && grep -q 'problem: chain 1 broken after 1 flop,' $$log \
+	    && grep -q '^chain 2 length 3 invert 1: .* bits wrong' $$log \
+	    && grep -q 'problem: chain 3 mixes clocks' $$log \
+	    && grep -q 'problem: 2 flops of scan type on no chain' $$log; \
+	  then echo "PASS check-scan-shift-selftest"; else echo "FAIL check-scan-shift-selftest"; exit 1; fi
+
+# FOUR-STATE RESET
+# X_FRONT = yosys elaborates the RTL with read_slang before Icarus runs it.
+X_FRONT ?= icarus
+
+.PHONY: check-x-after-reset check-x-after-reset-selftest
+check-x-after-reset:
+	XCHECK_FRONT=$(X_FRONT) XCHECK_OUT=$(CHECKS_BUILD)/x-after-reset scripts/check_x_after_reset.sh
+
+# The patch takes the occupancy out of the descriptor queue's reset in a copy
+# of the RTL, and the check must then find desc_valid unknown.
+X_SELFTEST_TREE := $(CHECKS_BUILD)/x-after-reset-selftest/tree
+X_SELFTEST_OUTPUT := desc_valid
+
+check-x-after-reset-selftest:
+	rm -rf $(X_SELFTEST_TREE)
+	mkdir -p $(X_SELFTEST_TREE)/tb
+	cp -r design.json rtl $(X_SELFTEST_TREE)/
+	cp -r tb/macros $(X_SELFTEST_TREE)/tb/
+	patch -s -p1 -d $(X_SELFTEST_TREE) < tests/cases/x_after_reset_lost_reset.patch
+	XCHECK_FRONT=$(X_FRONT) XCHECK_ROOT=$(X_SELFTEST_TREE) XCHECK_OUT=$(CHECKS_BUILD)/x-after-reset-selftest \
+	  scripts/check_x_after_reset.sh > $(CHECKS_BUILD)/x-after-reset-selftest.log 2>&1; \
+	  status=$$?; cat $(CHECKS_BUILD)/x-after-reset-selftest.log; \
+	  if [ $$status -ne 0 ] && grep -q '^FAIL check-x-after-reset [0-9]* unknown' $(CHECKS_BUILD)/x-after-reset-selftest.log \
+	    && grep -q '^$(X_SELFTEST_OUTPUT) *unknown' $(CHECKS_BUILD)/x-after-reset-selftest.log; \
+	  then echo "PASS check-x-after-reset-selftest"; else echo "FAIL check-x-after-reset-selftest"; exit 1; fi
