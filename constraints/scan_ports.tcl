@@ -13,7 +13,7 @@ proc scan_flops_by_clock {} {
       set master [get_property $cell ref_name]
       foreach pattern $::scan_flop_masters {
         if {[string match $pattern $master]} {
-          dict lappend found $name [get_full_name $cell]
+          dict lappend found $name $cell
           break
         }
       }

@@ -245,8 +245,15 @@ The header length *H* is 40 bytes, plus 16 with a RETH, plus 4 with ImmDt.
 The payload length is the total length less *H*, the pad count and the 4 ICRC
 bytes. A packet is ``MALFORMED`` when any rule above fails, when it is shorter
 than *H* + 4 + pad count bytes, or when its end segment's byte count is
-outside 1 to 32. A malformed packet makes no lookup and changes no state. P_Key,
-the M bit and the reserved bits are not checked.
+outside 1 to 32. A malformed packet changes no state. P_Key, the M bit and the
+reserved bits are not checked.
+
+A packet makes a lookup when it reaches its second segment and its header
+fields pass the rules above, the total length being at most 8,192 and at
+least *H* + 4 + pad count. The compare of the total length with the packet
+length and the end byte count rule are known only at the packet's end, so a
+packet that fails only those makes a lookup that commits nothing. A lookup
+occupies its static bank in that cycle, which a context load waits for.
 
 ICRC
 ~~~~
@@ -592,7 +599,8 @@ then reads as that event's count.
      - Orphan end segments
 
 Each counter advances when the verdict is presented on ``tx_*``, the load is
-accepted or the descriptor is pushed.
+accepted or the descriptor is pushed. A truncation counts when the beat with
+the truncating start is presented on ``tx_*``.
 
 Resets
 ------
@@ -601,9 +609,10 @@ Each domain has its own active-low reset, which a two-flop synchronizer in
 that domain takes in. The domain's logic is reset synchronously while the
 synchronizer's output is low. Let *E0* be the first rising edge of the
 domain's clock at which its reset input is sampled high. The synchronizer's
-output rises at *E0* + 1, and inputs sampled at *E0* + 2 and later are
-accepted. Outputs take their reset values by the third rising edge after the
-reset input is sampled low, and keep them until *E0* + 2.
+output rises at *E0* + 1, and beats and register requests sampled at *E0* + 2
+and later are accepted. ``ctx_ready`` rises at *E0* + 2, so the first load can
+be accepted at *E0* + 3. Outputs take their reset values by the third rising
+edge after the reset input is sampled low, and keep them until *E0* + 2.
 
 .. list-table::
    :header-rows: 1

@@ -35,8 +35,7 @@ Every packet goes through these steps.
 #. A well-formed header makes a lookup. The QP valid bit, the static context
    and the hot state are read, and the R_Key, rights and bounds are checked.
 #. The ICRC is computed per segment, combined across the segments and beats
-   of the packet, shifted to the packet's length and compared with its
-   trailer.
+   of the packet and checked at the packet's end (see below).
 #. When the packet's last beat reaches S6 the record commits. The PSN class,
    the opcode order and the next hot state are decided there, because a
    packet with a bad ICRC must not advance the expected PSN. Commits are in
@@ -66,23 +65,23 @@ packet's record waits at S5 for its last beat.
    * - S1
      -
      - segment tracking, field capture
-     - masking, right alignment
+     - masking, per-segment CRC
    * - S2
      -
      - header record, QP valid read, macro addresses
-     - per-segment CRC
+     - segment combine, accumulate
    * - S3
      -
      - bank-selected static context and hot state registered
-     - segment combine, accumulate
+     - final state against the residue
    * - S4
      -
      - rights, R_Key, bounds, payload rules, response count
-     - length shift
+     - result carried
    * - S5
      -
      - forwarding merge, wait for the last beat
-     - trailer compare
+     - result carried
    * - S6
      -
      - commit, verdict, next hot state
@@ -96,10 +95,22 @@ The beat passes eight registers, so a beat presented in cycle *t* leaves in
 cycle *t* + 8. The limit is 9 cycles, and the spare cycle is kept as margin.
 
 Two loops close in one cycle and cannot be pipelined. The ICRC accumulator at
-S3 adds each beat's combined CRC to the running value of the packet, and the
+S2 adds each beat's combined CRC to the running value of the packet, and the
 commit at S6 takes the previous cycle's commit directly when the QP repeats.
 Everything else feeding them is prepared a stage earlier, and their logic and
 registers are placed together.
+
+ICRC
+~~~~
+
+The CRC is run over every byte of the packet, its own ICRC included, with the
+lanes past the end byte count zeroed. The initial value and the 8-byte 0xFF
+prefix enter as one constant on the packet's first segment. For a good packet
+the raw CRC register then always ends at the initial value shifted over
+36 - *b* zero bytes, where *b* is the end segment's byte count. The length
+shift and the trailer extraction thus become a table of 32 constants and one
+32-bit compare, and a trailer that straddles two segments or two beats needs
+no special case. The compare is made at S3 and carried to S6 as one bit.
 
 Context store
 ~~~~~~~~~~~~~

@@ -10,12 +10,11 @@ const
   QP1: 2;
   PSN_SPACE: 4;
   TABLE_LIFE: 4;                -- cycles an entry stays after its commit
-  DESC_DEPTH: 2;
+  DESC_DEPTH: 1;                -- 4 to 16 in the design
   OPEN: 4;                      -- lag of a packet whose last beat has not come
 
 type
   qp_t: 0..QPS - 1;
-  target_t: 0..QPS;             -- QPS stands for destination QP bits [23:9] non-zero
   psn_t: 0..PSN_SPACE - 1;
   stage_t: 3..6;
   lag_t: 0..OPEN;
@@ -24,7 +23,7 @@ type
   hot_t: psn_t;                 -- expected PSN stands for the hot state
 
   record_t: record
-    target: target_t;
+    target: qp_t;
     lag: lag_t;                 -- beats between the record and its last beat
     stale: boolean;
     qp_valid: boolean;
@@ -45,10 +44,9 @@ var
   stage_full: array [stage_t] of boolean;
   packet_open: boolean;
 
-  -- S7 WRITE-BACK AND PUSH
+  -- S7 WRITE-BACK AND DESCRIPTOR QUEUE
   writeback_full: boolean;
   writeback: entry_t;
-  push_pending: boolean;
   queue_count: 0..DESC_DEPTH;
 
   -- FORWARDING TABLE, INDEXED BY AGE
@@ -88,37 +86,34 @@ begin
 end;
 
 -- INPUT CHOICES
--- Stream: 0 idle, 1 last beat of the open packet, 2 single-beat packet to a
--- QP above 511, then a new header for each QP, single beat or open.
--- Load: 0 none, 1 QP 0 with new data, 2 QP 0 destroyed, 3 QP 1 with new data.
--- QP 4 gets no load because it mirrors QP 0.
+-- Stream: 0 idle, 1 last beat of the open packet, then a new header for each
+-- QP, single beat or open. A header for a QP above 511 makes no lookup and no
+-- commit, so it acts as an idle cycle here.
+-- Load: 0 none, 1 QP 0 with new data, 2 QP 0 destroyed. Loads go to QP 0
+-- alone, because QP 4 mirrors it and QP 1 traffic already shows a load on the
+-- other bank.
 -- Outcome of the record at S6: 0 no change (gap or duplicate), 1 new and
 -- passing, 2 bad ICRC or truncated. Choosing it at S6 rather than the PSN at
 -- S2 covers every PSN and only adds behaviour.
 const
-  STREAM_CHOICES: 3 + QPS * 2;
+  STREAM_CHOICES: 2 + QPS * 2;
   LOAD_CHOICES: 3;
   OUTCOMES: 3;
 
-function stream_target(s: 0..STREAM_CHOICES - 1): target_t;
+function stream_target(s: 2..STREAM_CHOICES - 1): qp_t;
 begin
-  return s = 2 ? QPS : (s - 3) / 2;
+  return (s - 2) / 2;
 end;
 
-function stream_open(s: 0..STREAM_CHOICES - 1): boolean;
+function stream_open(s: 2..STREAM_CHOICES - 1): boolean;
 begin
-  return (s - 3) % 2 = 1;
-end;
-
-function load_target(l: 1..LOAD_CHOICES - 1): qp_t;
-begin
-  return QP0;
+  return (s - 2) % 2 = 1;
 end;
 
 -- A record that can still commit
 function live(k: stage_t): boolean;
 begin
-  return stage_full[k] & stage[k].target < QPS & !stage[k].stale & stage[k].qp_valid;
+  return stage_full[k] & !stage[k].stale & stage[k].qp_valid;
 end;
 
 -- SYMMETRY
@@ -180,7 +175,6 @@ begin
   packet_open := false;
   writeback_full := false;
   undefine writeback;
-  push_pending := false;
   queue_count := 0;
   for a: age_t do
     table_full[a] := false;
@@ -209,7 +203,7 @@ end;
 ruleset stream: 0..STREAM_CHOICES - 1; load: 0..LOAD_CHOICES - 1;
         ready: boolean; outcome: 0..OUTCOMES - 1 do
 rule "cycle"
-  (stream = 0 | (stream = 1 & packet_open) | (stream >= 3 & !packet_open))
+  (stream = 0 | (stream = 1 & packet_open) | (stream >= 2 & !packet_open))
   & (load = 0 | !load_held)
   & (!ready | queue_count > 0)
   & (outcome = 0 | live(6))
@@ -226,7 +220,6 @@ var
   next: hot_t;
   commit_full: boolean;
   commit: entry_t;
-  push_now: boolean;
   found: boolean;
 begin
   -- S2 HEADER RECORD
@@ -281,7 +274,7 @@ begin
   static_write := false;
   hot_write := false;
   if load_held then
-    static_busy := r2_full & r2.target < QPS;
+    static_busy := r2_full;
     if static_busy then
       static_busy := static_bank(r2.target) = static_bank(load_qp);
     end;
@@ -296,7 +289,7 @@ begin
   end;
 
   -- S2 LOOKUP
-  if r2_full & r2.target < QPS & !r2.stale then
+  if r2_full & !r2.stale then
     q := r2.target;
     r2.qp_valid := qp_valid[q];
     if r2.qp_valid then
@@ -323,10 +316,9 @@ begin
   -- S6 COMMIT
   commit_full := false;
   undefine commit;
-  push_now := false;
   if stage_full[6] then
     assert stage[6].ahead = 0 "commit out of packet order";
-    if stage[6].target < QPS & !stage[6].stale then
+    if !stage[6].stale then
       q := stage[6].target;
       assert stage[6].qp_valid = ref_valid[q] "QP valid bit differs from the reference";
     end;
@@ -341,9 +333,10 @@ begin
       assert stage[6].static_data = ref_static[q] "static context differs from the reference";
       assert hot_in = ref_hot[q] "hot state differs from the reference";
 
-      -- The S7 push is counted and the current pop is not.
-      if queue_count + (push_pending ? 1 : 0) < DESC_DEPTH then
-        push_now := true;
+      -- The descriptor enters the queue at the edge ending S6, so it shows on
+      -- desc_* with the last beat at S7. A take in this cycle is not counted.
+      if queue_count < DESC_DEPTH then
+        queue_count := queue_count + 1;
         if outcome = 1 then
           next := (hot_in + 1) % PSN_SPACE;
           commit_full := true;
@@ -363,16 +356,12 @@ begin
     end;
   end;
 
-  -- S7 WRITE-BACK AND PUSH
+  -- S7 WRITE-BACK AND TAKE
   if writeback_full then
     hot_mem[writeback.qp] := writeback.hot;
   end;
   if ready then
     queue_count := queue_count - 1;
-  end;
-  if push_pending then
-    assert queue_count < DESC_DEPTH "descriptor queue overflow";
-    queue_count := queue_count + 1;
   end;
 
   -- LOAD WRITES
@@ -384,7 +373,7 @@ begin
   if hot_write then
     assert !(writeback_full & hot_bank(writeback.qp) = hot_bank(load_qp))
       "two writes on one regfile port";
-    assert !commit_full | commit.qp != load_qp "commit on a QP being loaded";
+    assert !commit_full | commit.qp != load_qp "commit lands on a QP whose load is being written";
     hot_mem[load_qp] := load_hot;
     for a: age_t do
       if table_full[a] & table[a].qp = load_qp then
@@ -412,7 +401,7 @@ begin
   -- a stale use is seen. A load with the valid bit clear destroys the QP.
   if load > 0 then
     load_held := true;
-    load_qp := load_target(load);
+    load_qp := QP0;
     load_valid := load != 2;
     load_static := 1 - ref_static[load_qp];
     load_hot := (ref_hot[load_qp] + 2) % PSN_SPACE;
@@ -429,7 +418,6 @@ begin
   table[0] := commit;
   writeback_full := commit_full;
   writeback := commit;
-  push_pending := push_now;
 
   stage_full[6] := false;
   undefine stage[6];

@@ -167,7 +167,7 @@ module icrc_check (
     s2_term      <= segment_term;
     s2_first_seg <= s1_first_seg;
     s2_end_0     <= s1_end_0;
-    s2_end_bytes <= s1_end_bytes[4:0];
+    s2_end_bytes <= s1_end_bytes;
   end
 
   // SEGMENT COMBINE AND ACCUMULATE

@@ -86,11 +86,11 @@ module rx_ingress (
   logic [1:0] orphan_end;
   logic [1:0] truncated;
 
-  assign packet_end       = s0_seg_end & {member_1, member_0};
-  assign orphan_end       = s0_seg_end & ~{member_1, member_0};
-  assign truncated        = s0_seg_start & {open_0, open_q};
-  assign header_seg[0]    = s0_valid & open_q & ~s0_seg_start[0] & (count_q == 9'd1);
-  assign header_seg[1]    = open_0 & ~s0_seg_start[1] & s0_seg_start[0];
+  assign packet_end    = s0_seg_end & {member_1, member_0};
+  assign orphan_end    = s0_seg_end & ~{member_1, member_0};
+  assign truncated     = s0_seg_start & {open_0, open_q};
+  assign header_seg[0] = s0_valid & open_q & ~s0_seg_start[0] & (count_q == 9'd1);
+  assign header_seg[1] = open_0 & ~s0_seg_start[1] & s0_seg_start[0];
 
   always_ff @(posedge clk_core) begin
     if (rst_core) begin
@@ -123,9 +123,8 @@ module rx_ingress (
     end
   end
 
-  // The packet ending in segment 1 is checked only when segment 0 has no
-  // end, because a packet that ends in segment 1 after an end in segment 0
-  // started in segment 1 and has no lookup.
+  // At most one end in a beat can close a packet with a lookup. When both
+  // segments end a packet, the one in segment 1 started there and has none.
   always_ff @(posedge clk_core) begin
     s1_end_index <= packet_end[0] ? index_0 : index_1;
   end

@@ -68,12 +68,6 @@ module seg_aligner
     end
   end
 
-  function automatic logic [63:0] network_order(logic [63:0] lanes);
-    for (int lane = 0; lane < 8; lane++) begin
-      network_order[8*lane +: 8] = lanes[8*(7-lane) +: 8];
-    end
-  endfunction
-
   // FIELD SELECT
   first_fields_t first;
   logic [191:0]  second;   // lanes 0 to 23 of the second segment
@@ -111,26 +105,26 @@ module seg_aligner
                   & ~payload_diff[16];
 
   // HEADER RECORD
-  header_t    record;
-  logic       header_beat;
-  logic       record_clk;
-  logic [12:0] header_len_m1;  // total length less one
+  header_t     record;
+  logic        header_beat;
+  logic        record_clk;
+  logic [12:0] header_last_offset;  // total length less one
 
   assign header_beat = |s1_header_seg;
 
   always_comb begin
     record              = '0;
-    record.dest_qp      = network_order({40'd0, second[8*1 +: 24]})[63:40];
-    record.psn          = network_order({40'd0, second[8*5 +: 24]})[63:40];
+    record.dest_qp      = {<<8{second[8*1 +: 24]}};
+    record.psn          = {<<8{second[8*5 +: 24]}};
     record.opcode       = opcode;
     record.solicited    = first.bth_flags[7];
     record.ack_req      = second[8*4 + 7];
     record.pad_count    = pad_count;
     record.has_reth     = has_reth;
     record.has_imm      = has_imm;
-    record.reth_va      = network_order(second[8*8 +: 64]);
-    record.reth_rkey    = network_order({32'd0, second[8*16 +: 32]})[63:32];
-    record.reth_dma_len = network_order({32'd0, second[8*20 +: 32]})[63:32];
+    record.reth_va      = {<<8{second[8*8 +: 64]}};
+    record.reth_rkey    = {<<8{second[8*16 +: 32]}};
+    record.reth_dma_len = {<<8{second[8*20 +: 32]}};
     record.ip_total_len = first.total_len;
     record.payload_len  = payload_diff[12:0];
   end
@@ -143,8 +137,8 @@ module seg_aligner
   );
 
   always_ff @(posedge record_clk) begin
-    lookup_hdr    <= record;
-    header_len_m1 <= first.total_len[12:0] - 13'd1;
+    lookup_hdr         <= record;
+    header_last_offset <= first.total_len[12:0] - 13'd1;
   end
 
   always_ff @(posedge clk_core) begin
@@ -160,7 +154,7 @@ module seg_aligner
   logic [1:0]  s2_header_seg;
   logic [1:0]  s2_packet_end;
   logic [1:0]  s2_truncated;
-  logic [13:0] s2_end_position;  // segments before the end and its last lane
+  logic [13:0] s2_end_offset;  // offset of the last packet byte
   logic        s2_bytes_ok;
   logic [5:0]  end_bytes;
 
@@ -182,13 +176,13 @@ module seg_aligner
   end
 
   always_ff @(posedge clk_core) begin
-    s2_end_position <= {s1_end_index, end_bytes[4:0] - 5'd1};
-    s2_bytes_ok     <= (end_bytes != 6'd0) & (end_bytes <= 6'd32);
+    s2_end_offset <= {s1_end_index, end_bytes[4:0] - 5'd1};
+    s2_bytes_ok   <= (end_bytes != 6'd0) & (end_bytes <= 6'd32);
   end
 
   // RECORD OF THE OPEN PACKET
   logic        open_lookup_q;
-  logic [12:0] open_len_m1_q;
+  logic [12:0] open_last_offset_q;
 
   // SEGMENT 0
   logic lookup_0;
@@ -211,11 +205,11 @@ module seg_aligner
   assign end_lookup_1 = s2_packet_end[1] & lookup_1;
 
   // LENGTH AGAINST IPV4 TOTAL LENGTH
-  logic [12:0] packet_len_m1;
+  logic [12:0] packet_last_offset;
   logic        length_ok;
 
-  assign packet_len_m1 = (|s2_header_seg) ? header_len_m1 : open_len_m1_q;
-  assign length_ok     = s2_bytes_ok & (s2_end_position == {1'b0, packet_len_m1});
+  assign packet_last_offset = (|s2_header_seg) ? header_last_offset : open_last_offset_q;
+  assign length_ok          = s2_bytes_ok & (s2_end_offset == {1'b0, packet_last_offset});
 
   always_ff @(posedge clk_core) begin
     if (rst_core) begin
@@ -227,7 +221,7 @@ module seg_aligner
 
   always_ff @(posedge clk_core) begin
     if (|s2_header_seg) begin
-      open_len_m1_q <= header_len_m1;
+      open_last_offset_q <= header_last_offset;
     end
   end
 

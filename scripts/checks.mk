@@ -67,7 +67,7 @@ check-scan-shift-selftest:
 	  then echo "PASS check-scan-shift-selftest"; else echo "FAIL check-scan-shift-selftest"; exit 1; fi
 
 # FOUR-STATE RESET
-# X_FRONT = yosys elaborates the RTL with read_slang before Icarus runs it.
+# With X_FRONT set to yosys, read_slang elaborates the RTL before Icarus runs it.
 X_FRONT ?= icarus
 
 .PHONY: check-x-after-reset check-x-after-reset-selftest

@@ -3,8 +3,9 @@
 BENCH_DIR     := build/bench
 BENCH_SIM     := $(BENCH_DIR)/obj/rxv_tb
 BENCH_PERIOD  := 1.0
-BENCH_RTL     := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-BENCH_FILES   := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+BENCH_DESIGN  ?= design.json
+BENCH_RTL     := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(BENCH_DESIGN)"))["files"]))')
+BENCH_FILES   := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(BENCH_DESIGN)"))["bench"]["files"]))')
 BENCH_MACROS  := $(wildcard tb/macros/*.v)
 BENCH_CELLS   := $(BENCH_DIR)/cells.v
 
@@ -17,13 +18,13 @@ $(BENCH_CELLS): scripts/asap7_icg.v
 	mkdir -p $(BENCH_DIR)
 	sed 's/^module asap7_icg/module ICGx1_ASAP7_75t_R/' $< > $@
 
-$(BENCH_SIM): $(BENCH_RTL) $(BENCH_FILES) $(BENCH_MACROS) $(BENCH_CELLS) design.json
+$(BENCH_SIM): $(BENCH_RTL) $(BENCH_FILES) $(BENCH_MACROS) $(BENCH_CELLS) $(BENCH_DESIGN)
 	verilator --binary --timing -j 2 -Wno-fatal --timescale 1ns/1ps --top-module rxv_tb \
 	  --Mdir $(BENCH_DIR)/obj -o rxv_tb $(BENCH_RTL) $(BENCH_CELLS) $(BENCH_MACROS) $(BENCH_FILES) > $(BENCH_DIR)/build.log 2>&1 \
 	  || { tail -40 $(BENCH_DIR)/build.log; exit 1; }
 
 bench: $(BENCH_SIM)
-	@python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' > $(BENCH_DIR)/runs.txt
+	@python3 -c 'import json; print("\n".join(json.load(open("$(BENCH_DESIGN)"))["bench"]["plusargs"]))' > $(BENCH_DIR)/runs.txt
 	@failed=0; start=$$(date +%s.%N); \
 	while read -r args; do \
 	  name=$$(echo "$$args" | sed 's/^+//; s/ +/,/g'); \
@@ -34,5 +35,37 @@ bench: $(BENCH_SIM)
 	  if [ "$$last" != "BENCH PASS" ] || grep -q 'BENCH FAIL' $$log; then failed=1; fi; \
 	done < $(BENCH_DIR)/runs.txt; \
 	end=$$(date +%s.%N); \
-	printf 'bench runs took %.1f s\n' $$(echo "$$end - $$start" | bc); \
+	awk -v start=$$start -v end=$$end 'BEGIN { printf "bench runs took %.1f s\n", end - start }'; \
+	exit $$failed
+
+# BENCH AGAINST A FAULTY BLOCK
+# Each fault of tests/cases/rxv_top_faulty.sv corrupts one output of the block, and every run must end in BENCH FAIL.
+FAULT_DIR   := $(BENCH_DIR)/faults
+FAULT_SIM   := $(FAULT_DIR)/obj/rxv_tb
+FAULT_RTL   := $(filter-out rtl/rxv_top.sv,$(BENCH_RTL))
+FAULT_COUNT := 10
+
+.PHONY: bench-faults
+
+$(FAULT_DIR)/rxv_top_real.sv: rtl/rxv_top.sv
+	mkdir -p $(FAULT_DIR)
+	sed 's/^module rxv_top\b/module rxv_top_real/' $< > $@
+
+$(FAULT_SIM): $(FAULT_RTL) $(FAULT_DIR)/rxv_top_real.sv tests/cases/rxv_top_faulty.sv $(BENCH_FILES) $(BENCH_MACROS) $(BENCH_CELLS)
+	verilator --binary --timing -j 2 -Wno-fatal --timescale 1ns/1ps --top-module rxv_tb \
+	  --Mdir $(FAULT_DIR)/obj -o rxv_tb $(FAULT_RTL) $(FAULT_DIR)/rxv_top_real.sv tests/cases/rxv_top_faulty.sv \
+	  $(BENCH_CELLS) $(BENCH_MACROS) $(BENCH_FILES) > $(FAULT_DIR)/build.log 2>&1 \
+	  || { tail -40 $(FAULT_DIR)/build.log; exit 1; }
+
+bench-faults: $(FAULT_SIM)
+	@failed=0; \
+	for fault in $$(seq 0 $(FAULT_COUNT)); do \
+	  log=$(FAULT_DIR)/fault$$fault.log; \
+	  timeout 120 $(FAULT_SIM) +test=random +seed=3 +fault=$$fault +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
+	  last=$$(grep -v '^- ' $$log | tail -1); \
+	  first=$$(grep -m1 MISMATCH $$log | cut -c1-110); \
+	  printf 'fault %-3s %-11s %s\n' "$$fault" "$$last" "$$first"; \
+	  if [ $$fault -eq 0 ] && [ "$$last" != "BENCH PASS" ]; then failed=1; fi; \
+	  if [ $$fault -gt 0 ] && [ "$$last" != "BENCH FAIL" ]; then failed=1; fi; \
+	done; \
 	exit $$failed

@@ -196,7 +196,7 @@ package rxv_ref_pkg;
     bit        nak;
   } context_t;
 
-  // Spare bits carry noise, since the specification says they are ignored.
+  // Spare bits carry noise, because the block must ignore them.
   function automatic bit [191:0] pack_context(context_t c);
     bit [191:0] data;
     data[31:0]    = c.rkey;
@@ -360,7 +360,7 @@ package rxv_ref_pkg;
     int        payload;
   } info_t;
 
-  // The parser reads the bytes as the specification lays them out, whatever the builder meant.
+  // The parser reads every field from the bytes alone, whatever the builder meant.
   function automatic info_t parse_packet(byte_q_t b, int length, bit count_ok, int segments);
     info_t     info;
     bit [15:0] total;
@@ -672,6 +672,16 @@ package rxv_ref_pkg;
     bit [23:0] gen_psn[512];
     int        gen_message[512];     // 0 none, 1 SEND, 2 WRITE
     int        traffic_qps[$];
+    int        last_tag[512];        // newest packet pushed for each QP
+
+    function new();
+      for (int q = 0; q < 512; q++) begin
+        last_tag[q] = 0;
+        gen_psn[q] = 0;
+        gen_message[q] = 0;
+        gen_context[q] = '0;
+      end
+    endfunction
 
     function context_t random_context(bit [2:0] mtu_code);
       context_t c;
@@ -718,6 +728,8 @@ package rxv_ref_pkg;
         total = keep_segments;
       else
         keep_segments = 0;
+      if (b.size() >= 36 && tag > 0)
+        last_tag[{b[34][0], b[35]}] = tag;
       for (int i = 0; i < total; i++) begin
         item.kind = SEG_DATA;
         item.data = noise_segment();
@@ -749,8 +761,27 @@ package rxv_ref_pkg;
     endfunction
 
     function void push_orphan();
-      segments.push_back('{SEG_ALIGN0, '0, 0, 0, 0, 0});
+      int align = rng_range(0, 2);
+      if (align < 2)
+        segments.push_back('{align == 0 ? SEG_ALIGN0 : SEG_ALIGN1, '0, 0, 0, 0, 0});
       segments.push_back('{SEG_DATA, noise_segment(), 0, 1, rng_range(1, 32), 0});
+    endfunction
+
+    // Segments with random flags and counts, some carrying the start of a real header
+    function void push_chaos(int count, int qp);
+      byte_q_t header = build_packet(valid_only(qp, 64));
+      for (int i = 0; i < count; i++) begin
+        segment_t item = '{SEG_DATA, noise_segment(), chance(30), chance(30), rng32(), 0};
+        if (item.start && chance(60))
+          for (int k = 0; k < 32; k++)
+            item.data[8 * k +: 8] = header[k];
+        else if (chance(40))
+          for (int k = 0; k < 32; k++)
+            item.data[8 * k +: 8] = header[32 + k];
+        if (chance(70))
+          item.count = rng_range(1, 32);
+        segments.push_back(item);
+      end
     endfunction
 
     // Packets that pass against the generator's view of the context
@@ -815,28 +846,43 @@ package rxv_ref_pkg;
       return p;
     endfunction
 
+    // The generator's view of a QP after its last packet in flight has its verdict
+    function void resync(int qp, context_t c);
+      gen_psn[qp] = c.expected_psn;
+      gen_message[qp] = c.seq_state;
+    endfunction
+
     // A random packet with the given chance of an error of some kind
+
     function void random_packet(int qp, int error_percent, int payload_limit);
-      packet_t p;
-      int      kind = rng_range(0, 99);
-      int      align = chance(30) ? rng_range(0, 1) : -1;
-      byte_q_t b;
-      int      tag = next_tag++;
+      packet_t   p;
+      int        kind = rng_range(0, 99);
+      int        align = chance(30) ? rng_range(0, 1) : -1;
+      byte_q_t   b;
+      int        tag = next_tag++;
+      bit [23:0] psn_before = gen_psn[qp];
+      int        message_before = gen_message[qp];
+      bit        injected = 0;
 
-      if (kind < 55)
-        p = valid_only(qp, payload_limit);
-      else if (kind < 70)
-        p = valid_read(qp, chance(10) ? 0 : rng_range(1, 20000));
-      else
+      if (gen_message[qp] != 0 || kind >= 70)
         p = message_packet(qp);
+      else if (kind < 55)
+        p = valid_only(qp, payload_limit);
+      else
+        p = valid_read(qp, chance(10) ? 0 : rng_range(1, 20000));
 
-      if (chance(8))
+      if (chance(8)) begin
         p.psn = p.psn - rng_range(1, 6);
-      else if (chance(5))
+        injected = 1;
+      end
+      else if (chance(5)) begin
         p.psn = p.psn + rng_range(1, 6);
+        injected = 1;
+      end
 
       if (chance(error_percent)) begin
-        case (rng_range(0, 15))
+        injected = 1;
+        case (rng_range(0, 19))
           0:  p.version = chance(50) ? 8'h46 : 8'h65;
           1:  p.total_delta = chance(50) ? 1 : -1;
           2:  p.fragment = chance(50) ? 16'h2000 : 16'h0001 << rng_range(0, 12);
@@ -849,22 +895,48 @@ package rxv_ref_pkg;
           11: p.qp = rng_range(400, 511);
           12: p.cut = rng_range(33, 43);
           13: begin
-            p = packet_default(WRITE_FIRST, qp, gen_psn[qp], 256);
+            p = packet_default(WRITE_FIRST, qp, psn_before, 256);
             p.cut = rng_range(41, 59);
+          end
+          14: p.rkey = ~p.rkey;
+          15: p.va = p.va - 48'h10_0000;
+          16: begin
+            p = packet_default(READ_REQUEST, qp, psn_before, 0);
+            p.rkey = gen_context[qp].rkey;
+            p.va = gen_context[qp].base + gen_context[qp].length - 8;
+            p.dma_len = 16;
+          end
+          17: begin
+            p = packet_default(WRITE_ONLY, qp, psn_before, 8);
+            p.rkey = gen_context[qp].rkey;
+            p.va = gen_context[qp].base;
+            p.dma_len = rng_range(9, 64);
           end
           default: p.bad_icrc = 1;
         endcase
       end
 
       b = build_packet(p);
-      if (chance(error_percent / 4 + 1) && error_percent > 0)
+      if (chance(error_percent / 4 + 1) && error_percent > 0) begin
         push_bytes(b, tag, align, 0, chance(50) ? 0 : rng_range(33, 63));
-      else if (chance(error_percent / 4) && b.size() > 64)
+        injected = 1;
+      end
+      else if (chance(error_percent / 4) && b.size() > 64) begin
         push_bytes(b, tag, align, rng_range(1, (b.size() + 31) / 32 - 1), -1);
+        injected = 1;
+      end
       else
         push_bytes(b, tag, align, 0, -1);
+
+      // a packet that is meant to fail leaves the QP where it was
+      if (injected) begin
+        gen_psn[qp] = psn_before;
+        gen_message[qp] = message_before;
+      end
       if (chance(error_percent / 5))
         push_orphan();
+      if (chance(error_percent / 10))
+        push_chaos(rng_range(1, 4), qp);
       if (chance(10))
         push_idle(rng_range(1, 3));
     endfunction

@@ -68,6 +68,17 @@ module rxv_tb;
   int    max_latency = 0;
   real   watchdog_ns = 400000.0;
 
+  int total_descriptors = 0;
+  int reg_accesses = 0;
+  int verdict_seen[11];
+
+  function automatic string verdict_summary();
+    string text = "";
+    for (int v = 0; v < 11; v++)
+      text = {text, $sformatf(" %s %0d", verdict_name(v), verdict_seen[v])};
+    return text;
+  endfunction
+
   function automatic void fail(string message);
     if (failures < 8)
       $display("MISMATCH at %0.3f ns, core cycle %0d: %s", $realtime, core_edge, message);
@@ -76,6 +87,9 @@ module rxv_tb;
 
   task automatic finish_run();
     finishing = 1;
+    $display("packets judged %0d, descriptors %0d, loads accepted %0d, register accesses %0d, core cycles %0d",
+             stat_cycle.size(), total_descriptors, loads_accepted, reg_accesses, core_edge);
+    $display("verdicts %s", verdict_summary());
     $display("FIGURE latency_cycles %0d", max_latency);
     if (test_name == "workload")
       report_throughput();
@@ -147,11 +161,6 @@ module rxv_tb;
   end
 
   // RESET TRACKING
-  // A domain leaves reset two edges after E0, so we keep the sampled reset of the last edges.
-  localparam int NORMAL    = 0;
-  localparam int UNCERTAIN = 1;
-  localparam int RESETVAL  = 2;
-
   reset_tracker core_track = new();
   reset_tracker pt_track = new();
   reset_tracker reg_track = new();
@@ -250,6 +259,7 @@ module rxv_tb;
   bit [31:0] history_counter[HISTORY][16];
   bit [31:0] history_status[HISTORY];
   int        core_epoch = 0;
+  int        history_last = 0;
   realtime   core_release_time = 0;
   realtime   reg_release_time = 0;
   bit        core_was_normal = 0;
@@ -306,6 +316,13 @@ module rxv_tb;
       counter_base[i].push_back(0);
     end
     flushed_reset_edge = core_track.reset_edge;
+  endfunction
+
+  function automatic bit load_waiting(int qp);
+    foreach (stim.load_queue[i])
+      if (stim.load_queue[i].qp == qp)
+        return 1;
+    return 0;
   endfunction
 
   // PACKET JUDGEMENT
@@ -373,6 +390,7 @@ module rxv_tb;
         store.apply(q, matched[i]);
 
     count_event(counter_of(verdict));
+    verdict_seen[verdict]++;
     entry.options = 0;
     foreach (matched[i]) begin
       if (matched[i].push) begin
@@ -385,10 +403,16 @@ module rxv_tb;
     end
     if (entry.options > 0) begin
       descriptors.push_back(entry);
+      total_descriptors++;
       count_event(C_DESCRIPTORS);
       if (stim.intent_msn.exists(record.tag) && entry.option0[68:45] != stim.intent_msn[record.tag])
         fail($sformatf("bench model gives MSN %h where the case intends %h (tag %0d)", entry.option0[68:45],
                        stim.intent_msn[record.tag], record.tag));
+    end
+    if (record.tag > 0 && record.bytes.size() >= 36) begin
+      int owner = {record.bytes[34][0], record.bytes[35]};
+      if (stim.last_tag[owner] == record.tag && !load_waiting(owner))
+        stim.resync(owner, store.latest(owner));
     end
     stat_cycle.push_back(cycle);
     stat_bytes.push_back(record.length);
@@ -497,7 +521,7 @@ module rxv_tb;
   endfunction
 
   // RECEIVE PARSER
-  // It follows the specification's packet tracking on the beats that the block accepts.
+  // Packets are tracked on the beats that the block accepts.
   function automatic void parse_beat(int cycle, bit [511:0] data, bit [1:0] start, bit [1:0] stop, bit [11:0] count,
                                      int tag0, int tag1);
     beat_t beat;
@@ -682,6 +706,7 @@ module rxv_tb;
 
   function automatic void record_history(int cycle);
     int slot = cycle % HISTORY;
+    history_last = cycle;
     history_time[slot] = $realtime;
     history_epoch[slot] = core_epoch;
     for (int i = 0; i < 16; i++)
@@ -690,8 +715,8 @@ module rxv_tb;
   endfunction
 
   always @(negedge clk_core) begin
-    int cycle = core_edge;
-    int phase = phase_of(core_track);
+    automatic int cycle = core_edge;
+    automatic int phase = phase_of(core_track);
 
     if (phase != NORMAL && core_track.reset_edge >= 0 && flushed_reset_edge != core_track.reset_edge)
       core_flush();
@@ -751,8 +776,8 @@ module rxv_tb;
       low = reg_release_time;
     slots.delete();
     for (int back = 0; back < HISTORY - 1; back++) begin
-      int slot = (core_edge - back) % HISTORY;
-      if (core_edge - back < 0)
+      int slot = (history_last - back) % HISTORY;
+      if (history_last - back < 0)
         break;
       if (history_time[slot] < low - margin)
         break;
@@ -784,12 +809,12 @@ module rxv_tb;
           found = 1;
       if (!found)
         fail($sformatf("STATUS reads %h, no cycle of the access window had that value (%0d cycles, now %h)",
-                       value, slots.size(), history_status[core_edge % HISTORY]));
+                       value, slots.size(), history_status[history_last % HISTORY]));
     end
     else if (op.addr >= ADDR_COUNTER0 && op.addr < ADDR_COUNTER0 + 64 && op.addr[1:0] == 0) begin
       int index = (op.addr - ADDR_COUNTER0) / 4;
       bit [31:0] kept[$];
-      // The specification gives no cycle for counting a truncation, so its window opens a beat time earlier.
+      // No cycle is fixed for counting a truncation, so its window opens a beat time earlier.
       access_window(op, slots, index == C_TRUNCATED ? 12 : 3);
       foreach (counter_base[index][b]) begin
         bit hit = 0;
@@ -831,8 +856,8 @@ module rxv_tb;
   endfunction
 
   always @(negedge clk_reg) begin
-    int phase = phase_of(reg_track);
-    bit core_normal = phase_of(core_track) == NORMAL;
+    automatic int phase = phase_of(reg_track);
+    automatic bit core_normal = phase_of(core_track) == NORMAL;
 
     if (phase == NORMAL && !reg_was_normal)
       reg_release_time = $realtime;
@@ -857,6 +882,7 @@ module rxv_tb;
             else
               finish_write(reg_active);
             reg_active.done = 1;
+            reg_accesses++;
             reg_active = null;
             reg_req = 0;
             reg_gap = rng_range(1, 3);
@@ -961,7 +987,7 @@ module rxv_tb;
   end
 
   always @(negedge clk_pt) begin
-    int phase = phase_of(pt_track);
+    automatic int phase = phase_of(pt_track);
     if (!finishing) begin
       if (phase == NORMAL && pt_out !== pt_stage2)
         fail($sformatf("pt_out %h, expected %h", pt_out, pt_stage2));
@@ -990,6 +1016,10 @@ module rxv_tb;
 
   function automatic int send(packet_t p, int align = -1, int verdict = V_NONE);
     return stim.send(p, align, verdict);
+  endfunction
+
+  function automatic int next_tag_value();
+    return stim.next_tag++;
   endfunction
 
   function automatic void push_bytes(byte_q_t b, int tag, int align, int keep_segments, int bad_count);
@@ -1198,6 +1228,34 @@ module rxv_tb;
       push_orphan();
     end
 
+    // trailer at every end offset and split across segments and beats, good and bad
+    for (int length = 45; length <= 45 + 2 * 32 + 31; length++) begin
+      int qp = stim.traffic_qps[4];
+      packet_t p = packet_default(SEND_ONLY, qp, stim.gen_psn[qp], length - 44);
+      p.bad_icrc = chance(40);
+      if (!p.bad_icrc)
+        stim.gen_psn[qp]++;
+      void'(send(p, rng_range(0, 1), p.bad_icrc ? V_ICRC : V_NONE));
+      if (chance(20))
+        push_bubble();
+    end
+    for (int length = 50; length <= 145; length += 5) begin
+      int qp = stim.traffic_qps[5];
+      packet_t p = packet_default(SEND_ONLY_IMM, qp, stim.gen_psn[qp], length - 48);
+      byte_q_t b = build_packet(p);
+      int tag = next_tag_value();
+      // one bit of each trailer byte in turn
+      b[length - 4 + length % 4] ^= 8'h01 << (length % 8);
+      stim.intent_verdict[tag] = V_ICRC;
+      push_bytes(b, tag, rng_range(0, 1), 0, -1);
+    end
+
+    // segments with random flags
+    for (int i = 0; i < 40; i++) begin
+      stim.push_chaos(rng_range(1, 8), stim.traffic_qps[rng_range(0, stim.traffic_qps.size() - 1)]);
+      random_traffic(3, 20, 200);
+    end
+
     // a total length above 8,192 bytes that matches the packet
     begin
       packet_t p = packet_default(SEND_ONLY, stim.traffic_qps[3], stim.gen_psn[stim.traffic_qps[3]], 8192 + 1 - 44);
@@ -1225,21 +1283,21 @@ module rxv_tb;
     c = random_context(1);
     c.expected_psn = 24'hFF_FFF0;
     queue_load(10, c);
-    // R5, WRITE First, Middle and Last at PSN 10 to 12 with MSN 5
+    // WRITE First, Middle and Last at PSN 10 to 12 with MSN 5
     c = random_context(1);
     c.expected_psn = 10;
     c.msn = 5;
     queue_load(11, c);
     c = random_context(1);
     queue_load(12, c);
-    // R4, zero-length WRITE with immediate and READ against a QP with no rights
+    // zero-length WRITE with immediate and READ against a QP with no rights
     c = random_context(1);
     c.rkey = 32'h1234;
     c.base = 48'h1000;
     c.length = 32'h1000;
     c.rights = 0;
     queue_load(13, c);
-    // R8, 4 GB region at MTU 256
+    // 4 GB region at MTU 256
     c = random_context(1);
     c.base = 0;
     c.length = 32'hFFFF_FFFF;
@@ -1354,7 +1412,7 @@ module rxv_tb;
       void'(send(p, -1, V_DUPLICATE));
     end
 
-    // QP 13, R4
+    // QP 13, zero-length WRITE and READ
     p = packet_default(WRITE_ONLY_IMM, 13, stim.gen_context[13].expected_psn, 0);
     p.rkey = 0;
     p.va = 0;
@@ -1373,7 +1431,7 @@ module rxv_tb;
     p.dma_len = 4;
     void'(send(p, -1, V_ACCESS));
 
-    // QP 14, R8 and the next request after a 2^31-byte READ at MTU 256
+    // QP 14, READ of 2^31 and 2^31 + 1 bytes, then the next request
     begin
       bit [23:0] psn = stim.gen_context[14].expected_psn;
       p = packet_default(READ_REQUEST, 14, psn, 0);
@@ -1532,6 +1590,7 @@ module rxv_tb;
 
   task automatic test_b2b();
     context_t c;
+    int       distances[10] = '{5, 1, 2, 3, 4, 6, 7, 8, 9, 1};
     ready_mode = READY_HIGH;
     bubble_percent = 0;
     idle_beat_percent = 0;
@@ -1541,12 +1600,13 @@ module rxv_tb;
     queue_load(2, c);
     wait_loads();
 
-    // R2, QP 2 at PSN 100 and 101 five beats apart while loads run on other banks
+    // QP 2 at PSN 100 and 101 five beats apart while loads run on other banks, then other distances
     for (int i = 0; i < 40; i++) begin
       int qp = 301 + 2 * i;
       queue_load(qp, random_context(1));
     end
-    for (int distance = 1; distance <= 9; distance++) begin
+    foreach (distances[d]) begin
+      int distance = distances[d];
       packet_t p = packet_default(SEND_ONLY, 2, stim.gen_psn[2]++, 20);
       void'(send(p, 0, V_PASS));
       for (int k = 1; k < distance; k++) begin
@@ -1580,6 +1640,8 @@ module rxv_tb;
         p.psn += rng_range(1, 3);
       else if (chance(5))
         p.bad_icrc = 1;
+      if (p.psn != stim.gen_psn[qp] - 1 || p.bad_icrc)
+        stim.gen_psn[qp]--;
       void'(send(p, 0));
       if (chance(15))
         push_bubble();
@@ -1607,12 +1669,12 @@ module rxv_tb;
     setup_traffic_qps(16, 0);
     wait_loads();
 
-    // R1, loads offered back to back
+    // loads offered back to back
     for (int i = 0; i < 24; i++)
       queue_load(400 + i, random_context(1));
     wait_loads();
 
-    // R3, a load to QP 7 under full-rate traffic on it
+    // a load to QP 7 under full-rate traffic on it
     bubble_percent = 0;
     idle_beat_percent = 0;
     queue_load(7, random_context(1));
@@ -1866,6 +1928,7 @@ module rxv_tb;
     wait_loads();
 
     // core reset alone in mid-traffic, with a load and a register read waiting
+    bubble_percent = 0;
     for (int round = 0; round < 3; round++) begin
       fork
         random_traffic(300, 10, 200);
@@ -1887,6 +1950,8 @@ module rxv_tb;
       drain();
       read_all_counters();
     end
+
+    bubble_percent = 10;
 
     // register reset alone while accesses are in flight, a new access in the first cycle after it
     for (int round = 0; round < 4; round++) begin
@@ -1994,36 +2059,25 @@ module rxv_tb;
     rst_pt_n = 1;
     random_start(150);
 
-    // all three together at their minimum lengths
-    fork
-      begin
-        set_core_reset(0);
-        rst_reg_n = 0;
-        rst_pt_n = 0;
-        #5;
-        rst_pt_n = 1;
-        #15;
-        rst_core_n = 1;
-        rst_reg_n = 1;
-      end
-      begin
-        wait_core(3);
-        op_in_reset();
-      end
-    join
+    // all three together at their minimum lengths, with a register read waiting
+    set_core_reset(0);
+    rst_reg_n = 0;
+    rst_pt_n = 0;
+    void'(queue_reg(0, ADDR_STATUS));
+    #5;
+    rst_pt_n = 1;
+    #15;
+    rst_core_n = 1;
+    rst_reg_n = 1;
     wait_core_normal();
     random_start(150);
-    fork
-      begin
-        set_core_reset(0);
-        rst_reg_n = 0;
-        rst_pt_n = 0;
-        #20;
-        rst_core_n = 1;
-        rst_reg_n = 1;
-        rst_pt_n = 1;
-      end
-    join
+    set_core_reset(0);
+    rst_reg_n = 0;
+    rst_pt_n = 0;
+    #20;
+    rst_core_n = 1;
+    rst_reg_n = 1;
+    rst_pt_n = 1;
     wait_core_normal();
     drain();
     read_all_counters();
@@ -2035,16 +2089,12 @@ module rxv_tb;
       reset_in_transfer(0, offset, offset % 3 == 2);
       reg_read(ADDR_STATUS);
     end
-    for (int offset = 0; offset < 24; offset += 1) begin
+    for (int offset = 0; offset < 24; offset++) begin
       reset_in_transfer(1, offset, offset % 4 == 3);
       reg_read(ADDR_COUNTER0 + 4 * C_PACKETS);
     end
     random_start(100);
     drain();
-  endtask
-
-  task automatic op_in_reset();
-    reg_op op = queue_reg(0, ADDR_STATUS);
   endtask
 
   task automatic test_random();
@@ -2081,6 +2131,20 @@ module rxv_tb;
 
   // MAIN SEQUENCE
   initial begin
+    for (int i = 0; i < HISTORY; i++) begin
+      history_time[i] = 0;
+      history_epoch[i] = -1;
+    end
+    for (int i = 0; i < 16; i++)
+      counter_now[i] = 0;
+    for (int v = 0; v < 11; v++)
+      verdict_seen[v] = 0;
+    // the model's CRC against the standard check value of "123456789"
+    begin
+      byte_q_t check = '{8'h31, 8'h32, 8'h33, 8'h34, 8'h35, 8'h36, 8'h37, 8'h38, 8'h39};
+      if (crc32(check) != 32'hCBF4_3926)
+        fail($sformatf("bench CRC-32 gives %h for the check string", crc32(check)));
+    end
     #0.1;
     start_up();
     case (test_name)

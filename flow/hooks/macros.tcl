@@ -16,7 +16,7 @@ dict for {pattern spec} $plan {
     utl::error FLW 902 "[$inst getName] at ($x, $y) does not fit in the core; the outline is too narrow for the macro rows"
   }
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
-  $inst setPlacementStatus FIXED
+  $inst setPlacementStatus FIRM
 
   # keep-out on every side, pin side included
   set halo [expr {round($::plan_halo * $dbu)}]

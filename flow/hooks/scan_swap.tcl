@@ -11,9 +11,15 @@ if {$scan_en eq "NULL"} {
 }
 set enable_net [$scan_en getNet]
 
+# The swap remakes the registers, and exceptions that name their pins would lose them. Those
+# exceptions all end at a clock, so they are dropped here and made again from the SDC afterwards.
+foreach clock [all_clocks] {
+  unset_path_exceptions -to $clock
+}
+
 set swapped 0
 set kept {}
-foreach inst [lsort [$block getInsts]] {
+foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {![$master isSequential]} continue
   set twin [scan_twin [$master getName]]
@@ -47,3 +53,6 @@ puts "Scan: $swapped flops swapped to scan flops"
 if {[llength $kept]} {
   utl::error FLW 922 "[llength $kept] registers have no scan twin: [lrange $kept 0 9]"
 }
+
+
+read_sdc $::env(RXV_SDC)

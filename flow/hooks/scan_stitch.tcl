@@ -1,0 +1,140 @@
+# Stitch the scan chains by location after global placement, one clock domain a chain.
+# A domain's flops are cut into vertical stripes, one a chain; each chain runs north up the west half
+# of its stripe and back south down the east half, so both ends lie near the south edge.
+# SDFH has only QN, so every stage inverts.
+source [file join [file dirname $::env(RXV_SDC)] scan_ports.tcl]
+
+set block [ord::get_db_block]
+
+# The net that a port reaches, past the buffer that buffer_ports put next to it.
+proc port_side_iterm_net {bterm} {
+  set net [$bterm getNet]
+  set iterms [$net getITerms]
+  if {[llength $iterms] == 1} {
+    set iterm [lindex $iterms 0]
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] getName] ne "" && [string match BUF* [[$inst getMaster] getName]]} {
+      foreach other [$inst getITerms] {
+        if {$other ne $iterm && [$other isSignal] && [$other getNet] ne "NULL"} {
+          return [list $inst $other]
+        }
+      }
+    }
+  }
+  return [list "" ""]
+}
+
+proc location {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# A chain never ends on a synchronizer's first stage.
+proc first_stage {name} {
+  return [string match {*_sync.stage1_q*} $name]
+}
+
+set flops [scan_flops_by_clock]
+set chains [llength [get_ports {scan_in[*]}]]
+set plan [scan_chain_plan $flops $chains]
+
+set index 0
+set report {}
+dict for {clock count} $plan {
+  if {$count == 0} continue
+  set members {}
+  foreach cell [dict get $flops $clock] {
+    set inst [sta::sta_to_db_inst $cell]
+    lappend members [list $inst {*}[location $inst]]
+  }
+  set members [lsort -integer -index 1 $members]
+  set total [llength $members]
+  for {set chain 0} {$chain < $count} {incr chain} {
+    set first [expr {$chain * $total / $count}]
+    set last [expr {($chain + 1) * $total / $count - 1}]
+    set stripe [lrange $members $first $last]
+    set half [expr {[llength $stripe] / 2}]
+    set order [concat \
+      [lsort -integer -increasing -index 2 [lrange $stripe 0 [expr {$half - 1}]]] \
+      [lsort -integer -decreasing -index 2 [lrange $stripe $half end]]]
+    set order [lmap member $order { lindex $member 0 }]
+    while {[first_stage [[lindex $order end] getName]]} {
+      set order [linsert [lrange $order 0 end-1] 0 [lindex $order end]]
+    }
+
+    # scan_in to the first flop
+    set in_port [$block findBTerm "scan_in\[$index\]"]
+    lassign [port_side_iterm_net $in_port] buffer buffer_out
+    set source_net [expr {$buffer ne "" ? [$buffer_out getNet] : [$in_port getNet]}]
+    set previous $source_net
+    foreach inst $order {
+      [$inst findITerm SI] connect $previous
+      set qn [$inst findITerm QN]
+      if {[$qn getNet] eq "NULL"} {
+        $qn connect [odb::dbNet_create $block "[$inst getName]_scan_qn"]
+      }
+      set previous [$qn getNet]
+    }
+
+    # last flop to scan_out, replacing the constant that the RTL drives
+    set out_port [$block findBTerm "scan_out\[$index\]"]
+    set out_net [$out_port getNet]
+    set driver ""
+    foreach iterm [$out_net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    if {$driver ne "" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      set buffer_in [[$driver getInst] findITerm A]
+      set tie_net [$buffer_in getNet]
+      $buffer_in disconnect
+      $buffer_in connect $previous
+    } else {
+      set tie_net $out_net
+      $out_port disconnect
+      $out_port connect $previous
+    }
+    if {$tie_net ne "NULL" && $tie_net ne $previous} {
+      foreach iterm [$tie_net getITerms] {
+        set inst [$iterm getInst]
+        if {[string match TIE* [[$inst getMaster] getName]] && [llength [$tie_net getITerms]] == 1} {
+          odb::dbInst_destroy $inst
+        }
+      }
+      if {[llength [$tie_net getITerms]] == 0 && [llength [$tie_net getBTerms]] == 0} {
+        odb::dbNet_destroy $tie_net
+      }
+    }
+
+    lappend report [list $index $clock $order]
+    incr index
+  }
+}
+
+# CHAIN LIST
+# One line a flop, from scan_in to scan_out; the value at scan_out after a flop's stage is inverted
+# once for each stage from that flop on.
+set path $::env(RESULTS_DIR)/scan_chains.txt
+set channel [open $path w]
+puts $channel "# chain  clock  position  instance   (SDFH, inverting; position 0 is next to scan_in)"
+foreach entry $report {
+  lassign $entry chain clock order
+  set position 0
+  foreach inst $order {
+    puts $channel "$chain $clock $position [$inst getName]"
+    incr position
+  }
+}
+close $channel
+
+set longest 0
+foreach entry $report {
+  set longest [expr {max($longest, [llength [lindex $entry 2]])}]
+}
+puts "Scan: [llength $report] chains stitched, longest $longest flops, list in [file tail $path]"
+foreach entry $report {
+  lassign $entry chain clock order
+  puts [format "  scan_in\[%d\] -> scan_out\[%d\]  %-9s %4d flops" $chain $chain $clock [llength $order]]
+}
+
+# buffer_ports added cells in this step, and their supply pins are not on the grid yet
+global_connect
