@@ -97,23 +97,24 @@ foreach {port clock} [scan_port_clocks] {
 }
 
 # ASYNCHRONOUS INPUTS
-# Each reset enters only the two-flop reset_sync of its domain; bounded to the functional period of that clock.
+# Each reset pin enters only two-flop reset_sync instances: rst_core_n those of clk_core and, in the
+# register bridge, clk_reg. Bounded to one functional period of the faster clock it reaches.
 set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_core_n]
 set_false_path -hold -from [get_ports rst_core_n]
-# rst_pt_n: into u_rst_pt_sync, one functional clk_pt period
+# rst_pt_n: into the clk_pt reset_sync only, one functional clk_pt period
 set_max_delay 1250 -ignore_clock_latency -from [get_ports rst_pt_n]
 set_false_path -hold -from [get_ports rst_pt_n]
-# rst_reg_n: into u_rst_reg_sync, one functional clk_reg period
-set_max_delay 5000 -ignore_clock_latency -from [get_ports rst_reg_n]
+# rst_reg_n: into the clk_reg reset_sync and, in the register bridge, a clk_core one; one clk_core period
+set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_reg_n]
 set_false_path -hold -from [get_ports rst_reg_n]
 
 # CLOCK CROSSINGS
 # The register bridge keeps its functional bounds, since shift changes no wire.
-# clk_reg to clk_core: request level and held request fields, one clk_core period.
-set_max_delay 1000 -ignore_clock_latency -from [get_pins {*reg2core_*/CLK}] -to [get_clocks clk_core]
-# reg2core_*: qualified crossing, hold is not a requirement
-set_false_path -hold -from [get_pins {*reg2core_*/CLK}] -to [get_clocks clk_core]
-# clk_core to clk_reg: acknowledge level and held read data, one clk_core period.
-set_max_delay 1000 -ignore_clock_latency -from [get_pins {*core2reg_*/CLK}] -to [get_clocks clk_reg]
-# core2reg_*: qualified crossing, hold is not a requirement
-set_false_path -hold -from [get_pins {*core2reg_*/CLK}] -to [get_clocks clk_reg]
+# clk_reg to clk_core: request level, operation and counter index, one clk_core period.
+set_max_delay 1000 -ignore_clock_latency -from [get_pins {u_reg_bridge.request_q*/CLK u_reg_bridge.operation_q*/CLK u_reg_bridge.index_q*/CLK}] -to [get_clocks clk_core]
+# request, operation, index: qualified crossing, hold is not a requirement
+set_false_path -hold -from [get_pins {u_reg_bridge.request_q*/CLK u_reg_bridge.operation_q*/CLK u_reg_bridge.index_q*/CLK}] -to [get_clocks clk_core]
+# clk_core to clk_reg: acknowledge level and read data, one clk_core period.
+set_max_delay 1000 -ignore_clock_latency -from [get_pins {u_reg_bridge.acknowledge_q*/CLK u_reg_bridge.read_data_q*/CLK}] -to [get_clocks clk_reg]
+# acknowledge, read data: qualified crossing, hold is not a requirement
+set_false_path -hold -from [get_pins {u_reg_bridge.acknowledge_q*/CLK u_reg_bridge.read_data_q*/CLK}] -to [get_clocks clk_reg]

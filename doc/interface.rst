@@ -396,7 +396,7 @@ passes one and the queue never fills.
      - BTH opcode
    * - 35:12
      - psn
-     - BTH PSN
+     - BTH PSN, or for ``GAP`` the expected PSN, which the NAK names
    * - 44:36
      - qp
      - QP number (bits 8:0)

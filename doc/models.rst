@@ -36,11 +36,11 @@ name.
      - pass
      - 86 bits
    * - ``ctx_pipeline``
-     - 184,693
-     - 3,772,480
-     - 47 s
+     - 325,858
+     - 8,173,800
+     - 92 s
      - pass
-     - 186 bits
+     - 184 bits
 
 The runs used rumur 2025.02.02 and GCC 12.4 on two threads of an AMD EPYC
 host. Both times include the liveness check. Deadlock means a state with no
@@ -56,7 +56,7 @@ from 1 to the half PSN space, so one run covers both a READ that fills the
 requester's window and one that shares it. The requester keeps go-back-N
 state (oldest unacknowledged packet, next packet to send, packets sent) and
 resends from the oldest on a NAK or a timeout. The timer may expire in any
-state, which also covers early expiry.
+state with a packet sent and not acknowledged, which covers early expiry.
 
 Both link directions keep order and may lose or duplicate any message they
 hold. The responder applies the PSN class, opcode order, the MSN rule and the
@@ -153,10 +153,11 @@ Findings
   including the response count of each READ and every context load.
 * The PSN class is right only while the requester keeps at most 2^23 PSNs
   unacknowledged, READ response counts included. With a window of 5 of 8
-  PSNs, the first three packets are lost and SEND Only (PSN 2) arrives with
-  the expected PSN at 6. Its distance is 4, it is classed ``DUPLICATE`` and
-  acknowledged, and the requester frees three packets that were never
-  executed. The validator relies on this requester rule.
+  PSNs and a READ of two responses, the first three packets are lost and
+  SEND Only (PSN 2) arrives with the expected PSN at 6. Its distance is 4, it
+  is classed ``DUPLICATE`` and acknowledged, and the requester frees all four
+  packets, none of them executed. The validator relies on this requester
+  rule.
 * A distance of exactly 2^23 must be a duplicate. With gaps taken up to 2^23
   inclusive, SEND First retried after the READ has moved the expected PSN
   half the space on is classed ``GAP``. This confirms the inclusive bound of
@@ -187,8 +188,11 @@ One rule firing of ``ctx_pipeline`` is one core cycle, with four inputs: the
 stream (idle, the last beat of the open packet, or a header of one of three
 QPs, of one beat or open), a context load (none, new data, or the valid bit
 cleared), ``desc_ready``, and the outcome of the record at S6. The model holds
-the S3 to S6 records, the S7 write-back and push, the forwarding table as
-four entries indexed by age, the three memories and the held load.
+the S3 to S6 records, the S7 write-back, the descriptor queue's occupancy, the
+forwarding table as four entries indexed by age, the three memories and the
+held load. A descriptor enters the queue at the edge that ends the commit
+cycle, so that it shows on ``desc_*`` with the last beat, as :doc:`interface`
+gives.
 
 The timing follows the plan. A record at S2 presents its address in that
 cycle and the macro samples it at the edge that ends the cycle, so the data
@@ -227,9 +231,9 @@ so any point between acceptance and completion gives the same result.
      - Every record reaching S6 is the oldest in flight. A record never
        reaches S5 while another waits there.
    * - Resources
-     - The descriptor queue never overflows. A load's hot write never shares
-       the write port with a write-back, and no commit of its QP happens in
-       the cycle of that write.
+     - The descriptor queue never holds more than its depth. A load's hot
+       write never shares the write port with a write-back, and no commit of
+       its QP happens in the cycle of that write.
    * - Load progress
      - A held load is done by the end of the cycle in which each of its banks
        has had one free cycle since it was accepted.
@@ -274,15 +278,16 @@ checks see PSNs only as distances. Idle stages, table entries, the load
 fields and the data of stale records are undefined.
 
 The model leaves out the opcode sequence state, MSN and NAK flag as separate
-fields (every changing commit writes the whole word, so one value stands for
-all), the ICRC and the aligner, headers for a QP above 511 (no lookup and no
-commit, so they act as idle cycles), loads to QP 4 and QP 1, the descriptor
-contents, resets and the register port. It assumes at most one header per
+fields. Every commit that changes any of them writes the whole word, so one
+changing value stands for all. It also leaves out the ICRC and the aligner,
+headers for a QP above 511 (no lookup and no commit, so they act as idle
+cycles), loads to QP 4 and QP 1, the descriptor contents, resets and the
+register port. It assumes at most one header per
 beat and a header beat after the previous packet's last beat, as the aligner
 gives. A queue depth of 1 is below the design's range. It shows the full
-queue and the space rule, and the depth of 3 that full rate needs with
-``desc_ready`` high is derived in :doc:`interface`, not checked here. With a
-depth of 2 the model has 1.3 million states and needs 437 s, over the limit.
+queue and the space rule, while full rate with ``desc_ready`` high rests on
+the occupancy argument in :doc:`interface` and is not checked here. With a
+depth of 2 the verifier had not finished after 400 s.
 
 Findings
 ~~~~~~~~
@@ -310,8 +315,6 @@ Findings
   write has its write-back land one cycle later and overwrite the load.
   Without the second, a record that reads the hot word in the cycle of the
   hot write uses undefined data.
-* The space rule at S6 must count the push waiting at S7, or the queue
-  overflows.
 * Clearing the QP's table entries at the hot write is not needed with a life
   of 4. Every entry of an earlier commit has expired before the first
   record that reads after the load reaches S5. We keep the clear, because it
@@ -331,16 +334,17 @@ Decisions
   at S2 to S6, including the record entering S2 and the record at S6 in that
   cycle.
 * The QP-valid bit is written in the cycle of the static write.
-* S6 finds no space when the occupancy plus the push waiting at S7 equals the
-  depth. A take in the same cycle is not counted.
+* S6 finds no space when the occupancy in its cycle equals the depth. A take
+  in the same cycle is not counted, which keeps ``desc_ready`` out of the S6
+  loop.
 * A header for a QP above 511 occupies no bank and commits nothing.
 
 Checks that fail
 ----------------
 
 To show that each check can fail, we changed one rule at a time in a copy of
-a model and ran it. Every run below failed at once except where noted, and
-each failing case is a bench case.
+a model and ran it. Every run below failed except the two marked as passing,
+each within 62 s, and each failing case is a bench case.
 
 .. list-table::
    :header-rows: 1
@@ -372,33 +376,33 @@ each failing case is a bench case.
      -
    * - No S6 loop
      - hot state differs from the reference
-     - 34,447
+     - 34,591
      - MC4
    * - Table life 3
      - commit uses a read taken during a write
-     - 139,719
+     - 242,148
      - MC5
    * - S5 takes the table only when the record leaves
      - commit uses a read taken during a write
-     - 241,194
+     - 447,435
      - MC6
-   * - Both load writes in one cycle
-     - load waits with both banks seen free
-     - 34,605
-     - MC8
    * - No stale marking at S6
      - commit in the cycle of the load's hot write
      - 5,863
      - MC7
    * - No stale marking of records entering S2
      - commit uses a read taken during a write
-     - 190,764
+     - 338,866
      - MC7
-   * - Space rule without the S7 push
-     - descriptor queue overflow
-     - 143,374
+   * - Both load writes in one cycle
+     - load waits with both banks seen free
+     - 34,907
+     - MC8
+   * - No space check at S6
+     - queue occupancy above its depth
+     - 34,591
      - MC9
    * - No table clear at the hot write
-     - passes (205,413 states)
+     - passes (360,530 states)
      -
      -

@@ -38,6 +38,17 @@ flow-withdrawn-case: flow-tech
 	  RXV_VERILOG_FILES=$(RXV_ROOT)/tests/cases/withdrawn_macro_ref.sv \
 	  RUN_YOSYS_ARGS="-q -c $(RXV_ROOT)/flow/tech/withdrawn_guard.tcl"
 
+# Passes only when the guard stops on the deliberate reference.
+.PHONY: flow-withdrawn-selftest
+flow-withdrawn-selftest: flow-tech
+	@if $(MAKE) -s -f $(RXV_ROOT)/flow/rxv.mk flow-withdrawn-case > $(RXV_WORK)/withdrawn-case.log 2>&1; then \
+	  echo "FAIL flow-withdrawn-selftest: the guard let the withdrawn macro through"; exit 1; \
+	elif grep -q 'withdrawn macro referenced' $(RXV_WORK)/withdrawn-case.log; then \
+	  echo "PASS flow-withdrawn-selftest"; \
+	else \
+	  tail -5 $(RXV_WORK)/withdrawn-case.log; echo "FAIL flow-withdrawn-selftest: the run failed for another reason"; exit 1; \
+	fi
+
 # STAGES
 .PHONY: synth floorplan place place-gp cts route finish
 synth: flow-withdrawn

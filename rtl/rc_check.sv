@@ -534,7 +534,7 @@ module rc_check
     desc_push_data                     = '0;
     desc_push_data.verdict             = verdict_s6;
     desc_push_data.opcode              = record_s6.opcode;
-    desc_push_data.psn                 = record_s6.psn;
+    desc_push_data.psn                 = gap ? current_psn : record_s6.psn;  // a NAK names the expected PSN
     desc_push_data.qp                  = record_s6.qp;
     desc_push_data.msn                 = msn_next;
     desc_push_data.payload_len         = record_s6.payload_len;

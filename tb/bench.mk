@@ -14,9 +14,9 @@ BENCH_CELLS   := $(BENCH_DIR)/cells.v
 bench-build: $(BENCH_SIM)
 
 # The clock gate wrapper holds a kit cell, simulated here by the project's own model of it.
-$(BENCH_CELLS): scripts/asap7_icg.v
+$(BENCH_CELLS): scripts/asap7_icg.v tb/bench.mk
 	mkdir -p $(BENCH_DIR)
-	sed 's/^module asap7_icg/module ICGx1_ASAP7_75t_R/' $< > $@
+	sed 's/^module asap7_icg/module ICGx1_ASAP7_75t_L/' $< > $@
 
 $(BENCH_SIM): $(BENCH_RTL) $(BENCH_FILES) $(BENCH_MACROS) $(BENCH_CELLS) $(BENCH_DESIGN)
 	verilator --binary --timing -j 2 -Wno-fatal --timescale 1ns/1ps --top-module rxv_tb \
@@ -67,5 +67,41 @@ bench-faults: $(FAULT_SIM)
 	  printf 'fault %-3s %-11s %s\n' "$$fault" "$$last" "$$first"; \
 	  if [ $$fault -eq 0 ] && [ "$$last" != "BENCH PASS" ]; then failed=1; fi; \
 	  if [ $$fault -gt 0 ] && [ "$$last" != "BENCH FAIL" ]; then failed=1; fi; \
+	done; \
+	exit $$failed
+
+# BENCH AGAINST MUTANTS
+# Each patch tests/cases/mutant_*.patch puts one mutant into a copy of the RTL, and some run must fail.
+MUTANT_DIR     := build/bench-mut
+MUTANT_PATCHES := $(sort $(wildcard tests/cases/mutant_*.patch))
+
+.PHONY: bench-mutations
+
+bench-mutations: $(BENCH_CELLS)
+	@python3 -c 'import json; print("\n".join(json.load(open("$(BENCH_DESIGN)"))["bench"]["plusargs"]))' > $(BENCH_DIR)/runs.txt
+	@failed=0; \
+	for patch in $(MUTANT_PATCHES); do \
+	  name=$$(basename $$patch .patch); \
+	  tree=$(MUTANT_DIR)/$$name; \
+	  rm -rf $$tree; \
+	  mkdir -p $$tree; \
+	  cp -r rtl $$tree/; \
+	  if ! patch -s -p1 -d $$tree < $$patch; then echo "$$name: patch does not apply"; failed=1; continue; fi; \
+	  if ! verilator --binary --timing -j 2 -Wno-fatal --timescale 1ns/1ps --top-module rxv_tb \
+	         --Mdir $$tree/obj -o rxv_tb $(addprefix $$tree/,$(BENCH_RTL)) $(BENCH_CELLS) $(BENCH_MACROS) $(BENCH_FILES) \
+	         > $$tree/build.log 2>&1; then echo "$$name: build failed"; failed=1; continue; fi; \
+	  caught=""; \
+	  while read -r args; do \
+	    run=$$(echo "$$args" | sed 's/^+//; s/ +/,/g'); \
+	    log=$$tree/$$run.log; \
+	    timeout 120 $$tree/obj/rxv_tb $$args +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
+	    last=$$(grep -v '^- ' $$log | tail -1); \
+	    if [ "$$last" != "BENCH PASS" ] || grep -q 'BENCH FAIL' $$log; then \
+	      caught="$$run: $$(grep -m1 MISMATCH $$log | cut -c1-120)"; \
+	      break; \
+	    fi; \
+	  done < $(BENCH_DIR)/runs.txt; \
+	  if [ -n "$$caught" ]; then printf '%-42s caught by %s\n' "$$name" "$$caught"; \
+	  else printf '%-42s SURVIVED\n' "$$name"; failed=1; fi; \
 	done; \
 	exit $$failed

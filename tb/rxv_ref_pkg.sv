@@ -424,7 +424,7 @@ package rxv_ref_pkg;
     bit [95:0] d = '0;
     d[3:0]   = verdict;
     d[11:4]  = p.opcode;
-    d[35:12] = p.psn;
+    d[35:12] = (verdict == V_GAP) ? old_state.expected_psn : p.psn;  // GAP names the expected PSN
     d[44:36] = p.qp[8:0];
     d[68:45] = new_state.msn;
     d[81:69] = p.payload;

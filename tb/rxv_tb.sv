@@ -1979,6 +1979,24 @@ module rxv_tb;
         @(negedge clk_reg);
     end
 
+    // register reset alone after a counter clear, with traffic on both sides of it
+    for (int round = 0; round < 2; round++) begin
+      int index = round == 0 ? C_PACKETS : C_DESCRIPTORS;
+      reg_write_to(ADDR_COUNTER0 + 4 * index, rng32());
+      fork
+        random_traffic(150, 10, 200);
+        begin
+          wait_core(rng_range(150, 300));
+          set_reg_reset(0);
+          #(20.0 + 5.0 * round);
+          rst_reg_n = 1;
+        end
+      join
+      drain();
+      wait_reg_normal();
+      reg_read(ADDR_COUNTER0 + 4 * index);
+    end
+
     // pass-through reset alone
     for (int round = 0; round < 4; round++) begin
       repeat (rng_range(3, 9)) @(negedge clk_pt);
@@ -2009,23 +2027,37 @@ module rxv_tb;
     drain();
   endtask
 
-  // Register transfer with a reset of one domain in a chosen cycle of it
-  task automatic reset_in_transfer(bit core_domain, int offset, bit write);
-    reg_op op = queue_reg(write, ADDR_COUNTER0 + 4 * rng_range(0, 15), rng32());
-    while (reg_active != op)
+  // Register transfer with a reset of one domain in a chosen cycle of it, offset -1 being a register reset that begins as reg_req rises
+  task automatic reset_in_transfer(bit core_domain, int offset, bit write, bit let_go = 0);
+    reg_op op;
+    if (offset < 0) begin
+      repeat (4) @(negedge clk_reg);
+      set_reg_reset(0);
+    end
+    op = queue_reg(write, ADDR_COUNTER0 + 4 * rng_range(0, 15), rng32());
+    op.drop_on_reset = let_go;
+    while (reg_active != op && !op.done)
       @(negedge clk_reg);
     if (core_domain) begin
       wait_core(offset);
       core_reset_pulse(20.0);
     end
     else begin
-      repeat (offset) @(negedge clk_reg);
-      set_reg_reset(0);
+      if (offset >= 0) begin
+        repeat (offset) @(negedge clk_reg);
+        set_reg_reset(0);
+      end
       #20;
       rst_reg_n = 1;
     end
     while (!op.done)
       @(negedge clk_reg);
+
+    // an abandoned access stays unacknowledged while the port is idle
+    if (let_go) begin
+      wait_reg_normal();
+      repeat (16) @(negedge clk_reg);
+    end
   endtask
 
   task automatic random_start(int packets);
@@ -2088,6 +2120,12 @@ module rxv_tb;
     for (int offset = 0; offset < 8; offset++) begin
       reset_in_transfer(0, offset, offset % 3 == 2);
       reg_read(ADDR_STATUS);
+    end
+
+    // the same with the requester letting go of reg_req when the register reset begins
+    for (int offset = -1; offset < 8; offset++) begin
+      reset_in_transfer(0, offset, offset % 3 == 1, 1);
+      reg_read(ADDR_ID);
     end
     for (int offset = 0; offset < 24; offset++) begin
       reset_in_transfer(1, offset, offset % 4 == 3);

@@ -31,7 +31,7 @@ proc location {inst} {
 
 # A chain never ends on a synchronizer's first stage.
 proc first_stage {name} {
-  return [string match {*_sync.stage1_q*} $name]
+  return [string match {*_sync.meta_q*} $name]
 }
 
 set flops [scan_flops_by_clock]
