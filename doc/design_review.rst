@@ -34,7 +34,7 @@ First review
      - The table takes only commits, entries expire by age, and a load
        clears only its own QP's entries.
      - Pipeline Murphi model with loads on other banks. Bench run
-       ``test=same_qp`` with this traffic.
+       ``test=b2b`` with this traffic.
    * - R3
      - A load to a QP with back-to-back traffic waited for ever for its QP to
        go idle, and blocked every later load. A packet with no end did the
@@ -53,14 +53,14 @@ First review
      - serious
      - R_Key, rights and bounds are checked only for a non-zero DMA length.
        A zero-length READ still advances the PSN by one.
-     - Bench run ``test=psn``, zero-length WRITE with immediate and
+     - Bench run ``test=checker``, zero-length WRITE with immediate and
        zero-length READ.
    * - R5
      - WRITE First, Middle and Last at PSN 10 to 12 with MSN 5 gave MSN 8.
      - serious
      - MSN advances only on a passing new Last or Only packet and on a
        passing new READ request.
-     - Reference model and bench run ``test=psn`` with multi-packet SEND and
+     - Reference model and bench run ``test=checker`` with multi-packet SEND and
        WRITE messages.
    * - R6
      - S0 to S8 were nine registers, so the latency met the 9-cycle limit
@@ -84,7 +84,7 @@ First review
        2^23 + 1, out of the duplicate window, so its retry was a gap.
      - minor
      - A DMA length above 2^31 gets ``INVALID_REQUEST``.
-     - Bench run ``test=psn``, READs of 2^31 and 2^31 + 1 bytes.
+     - Bench run ``test=checker``, READs of 2^31 and 2^31 + 1 bytes.
    * - R9
      - With ``scan_en`` held at 1 an ASAP7 clock gate passes no edge in
        OpenSTA, so the flow repaired no hold behind the gates.
@@ -127,7 +127,7 @@ Second review
        one path MTU, READ request none. The descriptor carries the payload
        length, and the transport engine checks a multi-packet WRITE's
        running total.
-     - Bench run ``test=psn``, payload-length cases.
+     - Bench run ``test=checker``, payload-length cases.
    * - S2
      - Single-beat packets on QP 4 every second cycle put lookups in even
        cycles and write-backs in odd ones. A load that needed both banks
@@ -154,12 +154,53 @@ Second review
      - serious
      - Non-zero destination QP bits 23:9 give ``INVALID_QP`` with no state
        change.
-     - Bench run ``test=psn``, QP 0x000205 against a loaded QP 5.
+     - Bench run ``test=checker``, QP 0x000205 against a loaded QP 5.
    * - S5
      - A READ of exactly 2^31 bytes at MTU 256 has 2^23 responses, but the
        count was sized below 2^23 and wrapped to 0, so the next request was
        classed as a duplicate.
      - minor
      - The bound is 2^23 inclusive and the count is carried in 24 bits.
-     - Bench run ``test=psn``, a 2^31-byte READ at MTU 256 followed by the
+     - Bench run ``test=checker``, a 2^31-byte READ at MTU 256 followed by the
        next request.
+
+Model findings
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 28 22
+
+   * - Ref
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - SEND First (PSN 6) is lost and SEND Last (PSN 7) is a gap. The NAK
+       named PSN 7, the requester took it as an acknowledgement of PSN 6, and
+       SEND First was never executed.
+     - serious
+     - A ``GAP`` descriptor carries the expected PSN, which the NAK names.
+     - Exchange Murphi model. Bench case MC1.
+   * - M2
+     - A forwarding entry that lived three cycles after its commit missed the
+       record that read the regfile in the cycle of the write-back, for two
+       packets of one QP five beats apart.
+     - serious
+     - Entries live four cycles after their commit.
+     - Pipeline Murphi model. Bench case MC5.
+   * - M3
+     - A record waiting at S5 that took the forwarding table only when it
+       left missed a commit of its QP during the wait.
+     - serious
+     - The waiting record merges the table in every cycle.
+     - Pipeline Murphi model. Bench case MC6.
+   * - M4
+     - Stale marking that left out the record at S6, or a record entering S2
+       while the load was held, let a record commit over the loaded state.
+     - serious
+     - Both are marked stale.
+     - Pipeline Murphi model. Bench case MC7.
+
+The cases MC1 to MC9 are in ``tests/cases/model_cases.rst`` and :doc:`models`.

@@ -146,10 +146,10 @@ Findings
   NAK as an acknowledgement of everything before it, and the lost packet is
   never executed. In the trace SEND First (PSN 6) is lost, SEND Last (PSN 7)
   is a gap, the NAK names PSN 7 and the requester frees SEND First. The
-  descriptor layout in :doc:`interface` gives the BTH PSN for every verdict,
-  and we propose that a ``GAP`` descriptor gives the expected PSN instead,
-  because the received PSN is of no use to the transport engine. Otherwise
-  the transport engine must keep its own copy of every QP's expected PSN,
+  descriptor layout in :doc:`interface` gave the BTH PSN for every verdict.
+  A ``GAP`` descriptor now gives the expected PSN instead, because the
+  received PSN is of no use to the transport engine. Otherwise the transport
+  engine would have to keep its own copy of every QP's expected PSN,
   including the response count of each READ and every context load.
 * The PSN class is right only while the requester keeps at most 2^23 PSNs
   unacknowledged, READ response counts included. With a window of 5 of 8

@@ -88,3 +88,11 @@ flow-ci: flow-check flow-early
 .PHONY: flow-clean
 flow-clean:
 	rm -rf $(RXV_WORK)/results $(RXV_WORK)/logs $(RXV_WORK)/reports $(RXV_WORK)/objects
+
+# LAYOUT PICTURE
+RXV_IMAGE_ODB ?= $(RXV_RESULTS)/3_place.odb
+
+.PHONY: layout-image
+layout-image:
+	cd $(RXV_ROOT) && RXV_ODB=$(RXV_IMAGE_ODB) RXV_IMAGE=$(RXV_ROOT)/runs/place_1.png QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_splash flow/scripts/layout_image.tcl

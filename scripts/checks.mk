@@ -67,8 +67,10 @@ check-scan-shift-selftest:
 	  then echo "PASS check-scan-shift-selftest"; else echo "FAIL check-scan-shift-selftest"; exit 1; fi
 
 # FOUR-STATE RESET
-# With X_FRONT set to yosys, read_slang elaborates the RTL before Icarus runs it.
-X_FRONT ?= icarus
+# Icarus 13 cannot read some of the RTL's SystemVerilog (unpacked-array
+# patterns, streaming operators, packed-array parameters), so read_slang
+# elaborates the RTL first and Icarus simulates that in four states.
+X_FRONT ?= yosys
 
 .PHONY: check-x-after-reset check-x-after-reset-selftest
 check-x-after-reset:

@@ -13,8 +13,17 @@ signoff-record:
 	signoff run signoff/rxv.toml -j $(SIGNOFF_CORES) --record --out build/signoff/rxv
 
 # CI
+CI_STEPS := signoff-function flow-withdrawn-selftest flow-ci checks-selftest
+
 .PHONY: ci
-ci: signoff-function flow-ci checks-selftest flow-withdrawn-selftest
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "=== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "=== $$step FAILED"; fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
 
 # FULL REBUILD
 .PHONY: signoff

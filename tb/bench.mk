@@ -78,7 +78,8 @@ MUTANT_PATCHES := $(sort $(wildcard tests/cases/mutant_*.patch))
 .PHONY: bench-mutations
 
 bench-mutations: $(BENCH_CELLS)
-	@python3 -c 'import json; print("\n".join(json.load(open("$(BENCH_DESIGN)"))["bench"]["plusargs"]))' > $(BENCH_DIR)/runs.txt
+	@mkdir -p $(MUTANT_DIR)
+	@python3 -c 'import json; print("\n".join(json.load(open("$(BENCH_DESIGN)"))["bench"]["plusargs"]))' > $(MUTANT_DIR)/runs.txt
 	@failed=0; \
 	for patch in $(MUTANT_PATCHES); do \
 	  name=$$(basename $$patch .patch); \
@@ -100,7 +101,7 @@ bench-mutations: $(BENCH_CELLS)
 	      caught="$$run: $$(grep -m1 MISMATCH $$log | cut -c1-120)"; \
 	      break; \
 	    fi; \
-	  done < $(BENCH_DIR)/runs.txt; \
+	  done < $(MUTANT_DIR)/runs.txt; \
 	  if [ -n "$$caught" ]; then printf '%-42s caught by %s\n' "$$name" "$$caught"; \
 	  else printf '%-42s SURVIVED\n' "$$name"; failed=1; fi; \
 	done; \

@@ -667,6 +667,8 @@ package rxv_ref_pkg;
     load_t     load_queue[$];
     int        intent_verdict[int];
     int        intent_msn[int];
+    int        intent_psn[int];
+    int        intent_nak[int];
     int        next_tag = 1;
     context_t  gen_context[512];
     bit [23:0] gen_psn[512];

@@ -79,9 +79,12 @@ module rxv_tb;
     return text;
   endfunction
 
+  string case_label = "";
+
   function automatic void fail(string message);
     if (failures < 8)
-      $display("MISMATCH at %0.3f ns, core cycle %0d: %s", $realtime, core_edge, message);
+      $display("MISMATCH at %0.3f ns, core cycle %0d: %s%s", $realtime, core_edge,
+               case_label == "" ? "" : {case_label, ": "}, message);
     failures++;
   endfunction
 
@@ -326,6 +329,8 @@ module rxv_tb;
   endfunction
 
   // PACKET JUDGEMENT
+  int case_verdict[int];     // verdicts of the model cases by tag
+
   function automatic void judge_segment(int id, int verdict, int cycle, int occupancy_before);
     packet_record record;
     choice_t      list[$];
@@ -408,7 +413,15 @@ module rxv_tb;
       if (stim.intent_msn.exists(record.tag) && entry.option0[68:45] != stim.intent_msn[record.tag])
         fail($sformatf("bench model gives MSN %h where the case intends %h (tag %0d)", entry.option0[68:45],
                        stim.intent_msn[record.tag], record.tag));
+      if (stim.intent_psn.exists(record.tag) && entry.option0[35:12] != stim.intent_psn[record.tag])
+        fail($sformatf("bench model gives descriptor PSN %h where the case intends %h (tag %0d)", entry.option0[35:12],
+                       stim.intent_psn[record.tag], record.tag));
+      if (stim.intent_nak.exists(record.tag) && entry.option0[82] != stim.intent_nak[record.tag])
+        fail($sformatf("bench model gives nak_was_outstanding %0d where the case intends %0d (tag %0d)",
+                       entry.option0[82], stim.intent_nak[record.tag], record.tag));
     end
+    if (case_label != "")
+      case_verdict[record.tag] = verdict;
     if (record.tag > 0 && record.bytes.size() >= 36) begin
       int owner = {record.bytes[34][0], record.bytes[35]};
       if (stim.last_tag[owner] == record.tag && !load_waiting(owner))
@@ -1164,6 +1177,294 @@ module rxv_tb;
     end
   endtask
 
+  // MODEL CASES
+  // A case pushes its beats in one step and its loads and ready changes at set cycles, so each lands in the cycle of its table.
+  int case_origin = 0;
+
+  task automatic case_begin(string label);
+    case_label = label;
+    bubble_percent = 0;
+    idle_beat_percent = 0;
+    load_gap_percent = 0;
+    ready_mode = READY_HIGH;
+    drain();
+    @(negedge clk_core);
+    #(core_period / 4.0);
+    case_origin = core_edge + 1;
+  endtask
+
+  // Returns in the cycle before case cycle c, so that what is pushed or set now takes effect in cycle c
+  task automatic before_cycle(int c);
+    if (core_edge + 1 > case_origin + c)
+      fail($sformatf("bench stimulus: case cycle %0d has already passed", c));
+    while (core_edge + 1 < case_origin + c) begin
+      @(negedge clk_core);
+      #(core_period / 4.0);
+    end
+  endtask
+
+  task automatic case_done(string detail = "");
+    drain();
+    $display("- %s checked%s", case_label, detail);
+    case_label = "";
+  endtask
+
+  function automatic context_t case_context(bit [23:0] psn, bit [2:0] mtu_code = 1);
+    context_t c = random_context(mtu_code);
+    c.expected_psn = psn;
+    c.msn = 0;
+    return c;
+  endfunction
+
+  // 64-byte SEND Only in one beat
+  function automatic int case_send(int qp, bit [23:0] psn, int verdict = V_NONE);
+    return send(packet_default(SEND_ONLY, qp, psn, 20), 0, verdict);
+  endfunction
+
+  function automatic void case_gap(int cycles);
+    for (int i = 0; i < cycles; i++)
+      push_bubble();
+  endfunction
+
+  function automatic void expect_descriptor(int tag, bit [23:0] psn, bit nak_was, bit [23:0] msn);
+    stim.intent_psn[tag] = psn;
+    stim.intent_nak[tag] = nak_was;
+    stim.intent_msn[tag] = msn;
+  endfunction
+
+  // The model's state after a drained case, then a probe that shows the block agrees
+  task automatic case_settle(int qp, bit [23:0] psn, bit [23:0] msn);
+    context_t c = store.latest(qp);
+    int       tag;
+    if (c.expected_psn != psn || c.msn != msn)
+      fail($sformatf("bench model leaves QP %0d at PSN %h and MSN %h where the case intends %h and %h",
+                     qp, c.expected_psn, c.msn, psn, msn));
+    tag = case_send(qp, psn, V_PASS);
+    expect_msn(tag, msn + 1);
+    drain();
+  endtask
+
+  // With at most one access to a bank in any two cycles, both writes of a load find a free cycle within two held cycles.
+  function automatic int load_delay(int qp, int planned_cycle);
+    int accepted = store.accepted_at[qp] - case_origin;
+    int ready_again = store.written_at[qp] - case_origin;
+    if (accepted != planned_cycle)
+      fail($sformatf("bench stimulus: load of QP %0d accepted in case cycle %0d instead of %0d", qp, accepted, planned_cycle));
+    if (ready_again > accepted + 3)
+      fail($sformatf("load of QP %0d accepted in case cycle %0d, ctx_ready high again in cycle %0d", qp, accepted, ready_again));
+    return ready_again - accepted;
+  endfunction
+
+  task automatic case_mc1();
+    bit [23:0] psns[5]     = '{24'h000101, 24'h000102, 24'h000100, 24'h000101, 24'h000101};
+    int        verdicts[5] = '{V_GAP, V_GAP, V_PASS, V_PASS, V_DUPLICATE};
+    bit [23:0] named[5]    = '{24'h000100, 24'h000100, 24'h000100, 24'h000101, 24'h000101};
+    bit        nak_was[5]  = '{0, 1, 1, 0, 0};
+    bit [23:0] msns[5]     = '{0, 0, 1, 2, 2};
+    queue_load(5, case_context(24'h000100));
+    case_begin("MC1");
+    foreach (psns[i]) begin
+      int tag = case_send(5, psns[i], verdicts[i]);
+      expect_descriptor(tag, named[i], nak_was[i], msns[i]);
+      push_bubble();
+    end
+    drain();
+    case_settle(5, 24'h000102, 2);
+    case_done();
+  endtask
+
+  task automatic case_mc2();
+    bit [23:0] psns[4]     = '{24'h7FFFEF, 24'h7FFFF0, 24'hFFFFEF, 24'hFFFFF0};
+    int        verdicts[4] = '{V_GAP, V_DUPLICATE, V_DUPLICATE, V_PASS};
+    queue_load(6, case_context(24'hFFFFF0));
+    case_begin("MC2");
+    foreach (psns[i]) begin
+      void'(case_send(6, psns[i], verdicts[i]));
+      push_bubble();
+    end
+    drain();
+    case_settle(6, 24'hFFFFF1, 1);
+    case_done();
+  endtask
+
+  task automatic case_mc3();
+    context_t c = case_context(24'h000010);
+    packet_t  p;
+    int       tag;
+    c.rights = 3'b010;
+    c.base = 0;
+    c.length = 32'hFFFF_FFFF;
+    queue_load(7, c);
+    case_begin("MC3");
+    p = packet_default(READ_REQUEST, 7, 24'h000010, 0);
+    p.rkey = c.rkey;
+    p.va = 0;
+    p.dma_len = 32'h8000_0000;
+    tag = send(p, 0, V_PASS);
+    expect_msn(tag, 1);
+    push_bubble();
+
+    // the retry is exactly 2^23 behind
+    tag = send(p, 0, V_DUPLICATE);
+    expect_msn(tag, 1);
+    push_bubble();
+    tag = case_send(7, 24'h800010, V_PASS);
+    expect_msn(tag, 2);
+    push_bubble();
+    p.psn = 24'h800011;
+    p.dma_len = 32'h8000_0001;
+    tag = send(p, 0, V_INVALID_REQUEST);
+    expect_msn(tag, 2);
+    drain();
+    case_settle(7, 24'h800011, 2);
+    case_done();
+  endtask
+
+  task automatic case_mc4();
+    int        qps[5]  = '{0, 0, 4, 0, 0};
+    bit [23:0] psns[5] = '{24'h000010, 24'h000011, 24'h000200, 24'h000012, 24'h000013};
+    bit [23:0] msns[5] = '{1, 2, 1, 3, 4};
+    queue_load(0, case_context(24'h000010));
+    queue_load(4, case_context(24'h000200));
+    case_begin("MC4");
+    foreach (qps[i]) begin
+      int tag = case_send(qps[i], psns[i], V_PASS);
+      expect_msn(tag, msns[i]);
+    end
+    drain();
+    case_settle(0, 24'h000014, 4);
+    case_settle(4, 24'h000201, 1);
+    case_done();
+  endtask
+
+  // The second packet on QP 0 itself, then on QP 4 of the same banks
+  task automatic case_mc5();
+    for (int other = 0; other < 2; other++) begin
+      for (int distance = 1; distance <= 8; distance++) begin
+        queue_load(0, case_context(24'h000020));
+        queue_load(4, case_context(24'h000400));
+        case_begin("MC5");
+        void'(case_send(0, 24'h000020, V_PASS));
+        case_gap(distance - 1);
+        if (other == 0)
+          void'(case_send(0, 24'h000021, V_PASS));
+        else
+          void'(case_send(4, 24'h000400, V_PASS));
+        drain();
+        case_settle(0, other == 0 ? 24'h000022 : 24'h000021, other == 0 ? 2 : 1);
+        if (other == 1)
+          case_settle(4, 24'h000401, 1);
+      end
+    end
+    case_done();
+  endtask
+
+  task automatic case_mc6();
+    int payloads[2] = '{84, 460};
+    for (int variant = 0; variant < 2; variant++) begin
+      queue_load(0, case_context(24'h000030, 3));
+      case_begin("MC6");
+      void'(case_send(0, 24'h000030, V_PASS));
+      if (variant == 0)
+        case_gap(4);
+      void'(send(packet_default(SEND_ONLY, 0, 24'h000031, payloads[variant]), 0, V_PASS));
+      drain();
+      case_settle(0, 24'h000032, 2);
+    end
+    case_done();
+  endtask
+
+  // P at rx 0, the load at cycle u, Q at rx q_at if q_at > 0, the probe at rx 20
+  task automatic mc7_round(int u, bit keep_valid, int q_at, output int p_verdict, output int delay);
+    context_t old_context = case_context(24'h000040);
+    context_t new_context = case_context(24'h000080);
+    int       p_tag;
+    old_context.rkey = 32'h1111;
+    new_context.rkey = 32'h2222;
+    new_context.valid = keep_valid;
+    queue_load(0, old_context);
+    case_begin("MC7");
+    p_tag = case_send(0, 24'h000040);
+    if (q_at > 0) begin
+      case_gap(q_at - 1);
+      void'(case_send(0, 24'h000080));
+    end
+    before_cycle(u);
+    queue_load(0, new_context);
+
+    // Q may pass on the loaded context or not, so the probe takes the PSN that the model kept.
+    before_cycle(20);
+    if (keep_valid)
+      void'(case_send(0, store.latest(0).expected_psn, V_PASS));
+    else
+      void'(case_send(0, 24'h000080, V_INVALID_QP));
+    drain();
+    delay = load_delay(0, u);
+    p_verdict = case_verdict[p_tag];
+  endtask
+
+  task automatic case_mc7();
+    string detail = ", P and ctx_ready delay for u = 0 to 8:";
+    int    verdict;
+    int    delay;
+    for (int u = 0; u <= 8; u++) begin
+      mc7_round(u, 1, 0, verdict, delay);
+      detail = {detail, $sformatf(" %s/%0d", verdict_name(verdict), delay)};
+    end
+    mc7_round(7, 1, 6, verdict, delay);
+    mc7_round(7, 1, 7, verdict, delay);
+    for (int u = 0; u <= 8; u++)
+      mc7_round(u, 0, 0, verdict, delay);
+    case_label = "MC7";
+    case_done(detail);
+  endtask
+
+  task automatic case_mc8();
+    int delay;
+    queue_load(4, case_context(24'h000100));
+    queue_load(0, case_context(24'h000010));
+    case_begin("MC8");
+    for (int i = 0; i < 20; i++) begin
+      void'(case_send(4, 24'h000100 + i, V_PASS));
+      if (i == 8)
+        void'(case_send(0, 24'h000050, V_PASS));
+      else if (i < 19)
+        push_bubble();
+    end
+    before_cycle(10);
+    queue_load(0, case_context(24'h000050));
+    drain();
+    delay = load_delay(0, 10);
+    case_settle(4, 24'h000114, 20);
+    case_settle(0, 24'h000051, 1);
+    case_done($sformatf(", ctx_ready high again in cycle %0d", 10 + delay));
+  endtask
+
+  task automatic case_mc9();
+    queue_load(0, case_context(24'h000060));
+    case_begin("MC9");
+    ready_mode = READY_LOW;
+    for (int i = 0; i < depth + 2; i++) begin
+      int tag = case_send(0, 24'h000060 + i, i < depth ? V_PASS : V_NO_SPACE);
+      if (i < depth)
+        expect_msn(tag, i + 1);
+    end
+
+    // the take in cycle 40 makes room only for the packet leaving in cycle 42
+    before_cycle(33);
+    void'(case_send(0, 24'h000060 + depth, V_NO_SPACE));
+    void'(case_send(0, 24'h000060 + depth, V_PASS));
+    before_cycle(40);
+    ready_mode = READY_HIGH;
+    before_cycle(41);
+    ready_mode = READY_LOW;
+    before_cycle(48);
+    ready_mode = READY_HIGH;
+    drain();
+    case_settle(0, 24'h000061 + depth, depth + 1);
+    case_done($sformatf(" with depth %0d", depth));
+  endtask
+
   // TESTS
   task automatic test_workload();
     int packets = 6000;
@@ -1276,6 +1577,10 @@ module rxv_tb;
     context_t c;
     packet_t  p;
     int       tag;
+    case_mc1();
+    case_mc2();
+    case_mc3();
+
     ready_mode = READY_HIGH;
     bubble_percent = 10;
 
@@ -1591,6 +1896,10 @@ module rxv_tb;
   task automatic test_b2b();
     context_t c;
     int       distances[10] = '{5, 1, 2, 3, 4, 6, 7, 8, 9, 1};
+    case_mc4();
+    case_mc5();
+    case_mc6();
+
     ready_mode = READY_HIGH;
     bubble_percent = 0;
     idle_beat_percent = 0;
@@ -1665,6 +1974,9 @@ module rxv_tb;
 
   task automatic test_loads();
     context_t c;
+    case_mc7();
+    case_mc8();
+
     ready_mode = READY_HIGH;
     setup_traffic_qps(16, 0);
     wait_loads();
@@ -1781,6 +2093,8 @@ module rxv_tb;
   endfunction
 
   task automatic test_queue();
+    case_mc9();
+
     setup_traffic_qps(8, 0);
     wait_loads();
 

@@ -34,3 +34,5 @@ close $report
 
 report_checks -path_delay max -group_path_count 1 -format end
 report_checks -path_delay max -fields {slew cap fanout} -digits 1
+report_checks -path_delay min -group_path_count 1 -format end
+report_checks -path_delay min -fields {slew cap fanout} -digits 1
