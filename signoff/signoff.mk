@@ -13,7 +13,7 @@ signoff-record:
 	signoff run signoff/rxv.toml -j $(SIGNOFF_CORES) --record --out build/signoff/rxv
 
 # CI
-CI_STEPS := signoff-function flow-withdrawn-selftest flow-ci checks-selftest
+CI_STEPS := signoff-function flow-withdrawn-selftest flow-ci check-x-after-reset checks-selftest
 
 .PHONY: ci
 ci:

@@ -33,7 +33,7 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs `signoff run signoff/rxv.toml --only lock,design,bench,coverage,mutants`, the flow through global placement, the floorplan and scan check, `signoff run --early` on the placed database, and the self-tests of the project's own checks. Other targets:
+It runs `signoff run signoff/rxv.toml --only lock,design,bench,coverage,mutants`, the withdrawn-macro guard on a planted reference, the flow through global placement, the floorplan and scan check, `signoff run --early` on the placed database, the four-state reset simulation, and the self-tests of the project's own checks. Other targets:
 
 | Target | What it does |
 |---|---|
