@@ -1,5 +1,3 @@
-# Functional mode of rxv_top. Times in ps, capacitances in fF.
-
 # CLOCKS
 create_clock -name clk_core -period 1000 [get_ports clk_core]
 create_clock -name clk_pt -period 1250 [get_ports clk_pt]

@@ -1,8 +1,3 @@
-# Scan shift mode of rxv_top: every clock at 100 MHz. Times in ps, capacitances in fF.
-#
-# scan_en and scan_mode are left free here, so that the flow sees the clock gates pass edges and
-# repairs hold behind them. Sign-off sets SCAN_CASE to 1, which holds both at 1 below.
-
 # CLOCKS
 create_clock -name clk_core -period 10000 [get_ports clk_core]
 create_clock -name clk_pt -period 10000 [get_ports clk_pt]
@@ -18,6 +13,8 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # CASE ANALYSIS
+# The flow leaves scan_en and scan_mode free, so that it sees the clock gates pass edges and repairs
+# hold behind them. Sign-off sets SCAN_CASE to 1, which holds both at 1.
 set scan_case 0
 if {[info exists ::SCAN_CASE]} {
   set scan_case $::SCAN_CASE

@@ -1,6 +1,4 @@
-# Scan chains by clock domain, shared by the SDC and the flow's chain stitching.
 # Chains fill the clocks in the order of all_clocks, each chain in one domain.
-
 set ::scan_flop_masters {DFFHQN* SDFH* DFFLQN* SDFL*}
 set ::scan_max_flops 400
 

@@ -1,7 +1,3 @@
-# Hold the floorplan and the placed database to the plan: outline, keep-outs, pin sides, macro
-# orientation, scan chains and routing layers. Run from the project root in openroad:
-#   RXV_RESULTS=build/flow/results/asap7/rxv/base RXV_PIN_TABLE=flow/pins/rxv_pins.txt openroad -exit scripts/check_floorplan.tcl
-
 set results $::env(RXV_RESULTS)
 set failures {}
 proc fail {message} {

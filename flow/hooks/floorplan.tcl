@@ -1,5 +1,3 @@
-# Outline from the synthesized area: height 1.25 times width at 52% utilization,
-# standard cells (as scan flops) and macros over the core.
 source $::env(RXV_HOOKS)/scan_map.tcl
 
 set db [ord::get_db]

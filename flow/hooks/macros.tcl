@@ -1,4 +1,3 @@
-# Place the eight macros by the plan, on track, fixed, each with its keep-out.
 source $::env(RXV_HOOKS)/plan.tcl
 
 set block [ord::get_db_block]

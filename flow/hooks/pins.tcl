@@ -1,4 +1,3 @@
-# Pins from the pin-order table, each on a track of its layer along its edge.
 source $::env(RXV_HOOKS)/plan.tcl
 
 set block [ord::get_db_block]

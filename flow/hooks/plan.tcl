@@ -1,6 +1,5 @@
-# Floorplan geometry shared by the pin, macro and check scripts. Lengths in um.
-#
-# Static-context row under a band for the north pass-through stage; each bank is a pair with the
+# GEOMETRY
+# Lengths are in um. Static-context row under a band for the north pass-through stage; each bank is a pair with the
 # low half mirrored (MY, pins east) and the high half as drawn (R0, pins west), facing across a channel.
 # Hot-state row over a band for the south stage, its pairs centred under the static channels.
 

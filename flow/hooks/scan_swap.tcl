@@ -1,5 +1,4 @@
-# Swap every flop for its scan twin and tie its scan enable to scan_en.
-# OpenROAD's scan_replace crashes on ASAP7, so this is done in odb. The twins keep D, CLK and QN.
+# OpenROAD's scan_replace crashes on ASAP7, so the flops are swapped in odb.
 source $::env(RXV_HOOKS)/scan_map.tcl
 
 set db [ord::get_db]

@@ -1,4 +1,3 @@
-# Environment: RXV_ODB, RXV_IMAGE.
 read_db $::env(RXV_ODB)
 
 set view {

@@ -1,6 +1,4 @@
-# Timing of one flow database at one corner, read from the kit's Liberty.
-# Environment: RXV_ODB, RXV_SDC, RXV_CORNER (SS or FF), RXV_REPORT.
-
+# LIBRARIES
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 set corner $::env(RXV_CORNER)
 

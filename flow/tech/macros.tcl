@@ -1,6 +1,3 @@
-# Build the macro list from the installed kit.
-# Usage: tclsh flow/tech/macros.tcl PLATFORM_DIR OUTPUT.mk MACRO...
-
 set withdrawn {fakeram_256x128}
 
 lassign $argv platform_dir output

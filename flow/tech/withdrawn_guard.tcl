@@ -1,5 +1,3 @@
-# Stop synthesis on any reference to a withdrawn macro.
-# Run by yosys ahead of synthesis, and again as SYNTH_CANONICALIZE_TCL on the design that synthesis read.
 yosys -import
 
 set withdrawn $::env(WITHDRAWN_MACROS)
