@@ -72,13 +72,19 @@ export RXV_SCAN_MAX_FLOPS    = 400
 
 # CLOCK TREE
 # Port budgets follow the built tree, so timing repair waits for our POST_CTS_TCL.
+export PRE_CTS_TCL            = $(RXV_ROOT)/flow/hooks/pre_cts.tcl
+export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(RXV_ROOT)/flow/hooks/post_cts.tcl
-export HOLD_SLACK_MARGIN      = 20
+# A scan hop QN to SI has 10 to 20 ps of hold slack at FF with no skew, so a 20 ps margin buffered
+# every hop. 10 ps covers the 4 to 6 ps that hold loses in flat timing at the chip and the change from
+# placement estimates to extracted wires.
+export HOLD_SLACK_MARGIN      = 10
 
 # ROUTING
-export MIN_ROUTING_LAYER = M2
-export MAX_ROUTING_LAYER = M7
+export MIN_ROUTING_LAYER    = M2
+export MAX_ROUTING_LAYER    = M7
+export PRE_GLOBAL_ROUTE_TCL = $(RXV_ROOT)/flow/hooks/pre_grt.tcl
 
 # FINISH
 export PRE_FINAL_REPORT_TCL = $(RXV_ROOT)/flow/hooks/final_rc.tcl

@@ -44,4 +44,27 @@ area with taps over the core. ``place_1.png`` is written by
      - not run
      - +10.7% (8,528 hold buffers)
 
-The records: :doc:`synth_1`, :doc:`place_1`, :doc:`cts_1`.
+   * - ``cts_2``
+     - clock tree, repair
+     - +32.9
+     - 0
+     - +9.7
+     - not run
+     - not run
+     - +3.3% (4,922 hold buffers), 48,772 cells
+   * - ``route_1``
+     - detailed route
+     - +108.7
+     - 0
+     - -37.4 (FF), -57.7 (SS)
+     - 0
+     - 0
+     - 0 overflow at global route, 438 more hold buffers
+
+``cts_2`` and ``route_1`` are the same build (``build/flow-cts``), recorded in
+:doc:`cts_skew` and :doc:`cts_scan_order`. The routed hold figures come from
+one OpenRCX extraction in the flow's own session with both corners loaded,
+not from ``signoff``. ``route_1.png`` is the routed layout.
+
+The records: :doc:`synth_1`, :doc:`place_1`, :doc:`cts_1`, :doc:`cts_skew`,
+:doc:`cts_scan_order`.

@@ -1,6 +1,4 @@
 # Stitch the scan chains by location after global placement, one clock domain a chain.
-# A domain's flops are cut into vertical stripes, one a chain; each chain runs north up the west half
-# of its stripe and back south down the east half, so both ends lie near the south edge.
 # SDFH has only QN, so every stage inverts.
 source [file join [file dirname $::env(RXV_SDC)] scan_ports.tcl]
 
@@ -29,6 +27,22 @@ proc location {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# {inst x y} members, north up the west half of each stripe and south down the east half
+proc stripe_walk {members stripe_count} {
+  set members [lsort -integer -index 1 $members]
+  set total [llength $members]
+  set order {}
+  for {set stripe 0} {$stripe < $stripe_count} {incr stripe} {
+    set first [expr {$stripe * $total / $stripe_count}]
+    set last [expr {($stripe + 1) * $total / $stripe_count - 1}]
+    set part [lrange $members $first $last]
+    set half [expr {[llength $part] / 2}]
+    lappend order {*}[lsort -integer -increasing -index 2 [lrange $part 0 [expr {$half - 1}]]]
+    lappend order {*}[lsort -integer -decreasing -index 2 [lrange $part $half end]]
+  }
+  return $order
+}
+
 # A chain never ends on a synchronizer's first stage.
 proc first_stage {name} {
   return [string match {*_sync.meta_q*} $name]
@@ -42,22 +56,35 @@ set index 0
 set report {}
 dict for {clock count} $plan {
   if {$count == 0} continue
-  set members {}
+  # A hop from one clock gate's flops to another's, or to the ungated flops, crosses two branches of
+  # the tree and misses hold by their skew. The flops are walked one clock net at a time, west to east,
+  # and the chains are cut from that one sequence, so a chain changes clock net only where a net ends.
+  set by_net [dict create]
   foreach cell [dict get $flops $clock] {
     set inst [sta::sta_to_db_inst $cell]
-    lappend members [list $inst {*}[location $inst]]
+    dict lappend by_net [[[$inst findITerm CLK] getNet] getName] [list $inst {*}[location $inst]]
   }
-  set members [lsort -integer -index 1 $members]
-  set total [llength $members]
+  set total [llength [dict get $flops $clock]]
+  set chain_length [expr {double($total) / $count}]
+
+  # clock nets west to east by their flops' mean x
+  set nets {}
+  dict for {net members} $by_net {
+    set sum 0.0
+    foreach member $members { set sum [expr {$sum + [lindex $member 1]}] }
+    lappend nets [list $net [expr {$sum / [llength $members]}]]
+  }
+  set sequence {}
+  foreach entry [lsort -real -index 1 $nets] {
+    set members [dict get $by_net [lindex $entry 0]]
+    set stripe_count [expr {max(1, round([llength $members] / $chain_length))}]
+    lappend sequence {*}[lmap member [stripe_walk $members $stripe_count] { lindex $member 0 }]
+  }
+
   for {set chain 0} {$chain < $count} {incr chain} {
     set first [expr {$chain * $total / $count}]
     set last [expr {($chain + 1) * $total / $count - 1}]
-    set stripe [lrange $members $first $last]
-    set half [expr {[llength $stripe] / 2}]
-    set order [concat \
-      [lsort -integer -increasing -index 2 [lrange $stripe 0 [expr {$half - 1}]]] \
-      [lsort -integer -decreasing -index 2 [lrange $stripe $half end]]]
-    set order [lmap member $order { lindex $member 0 }]
+    set order [lrange $sequence $first $last]
     while {[first_stage [[lindex $order end] getName]]} {
       set order [linsert [lrange $order 0 end-1] 0 [lindex $order end]]
     }

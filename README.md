@@ -2,26 +2,26 @@
 
 Kabosu-RXV (`rxv`, top module `rxv_top`) is the RoCEv2 reliable-connection receive validator of one port of a 400 GbE RDMA NIC. It checks every packet of a 512-bit, two-segment stream for ICRC, PSN, opcode order, R_Key, rights and bounds against a 512-entry queue-pair context held in four `fakeram_256x64` and four `fakeregfile_128x64` macros, passes each beat on with a verdict, and queues a descriptor for the transport engine. A 576-bit host-fabric bus is piped through on its own clock. It is implemented flat in ASAP7 at 1.0 GHz with OpenROAD-flow-scripts.
 
-<img src="runs/place_1.png" width="300" alt="rxv after placement: static-context macros along the north edge, hot-state macros along the south edge">
+<img src="runs/route_1.png" width="300" alt="rxv after detailed routing: static-context macros along the north edge, hot-state macros along the south edge">
 
-The design is **not signed off**. The full RTL passes its bench, coverage and mutants and is placed on the designed floorplan. The clock tree does not yet meet hold, and nothing has been routed. The open items are in `signoff/pending`.
+The design is **not signed off**. The full RTL passes its bench, coverage and mutants, and the block is routed with no overflow and no router DRC violation. The routed database still misses hold (837 endpoints, -37.4 ps at FF in the flow's own extraction), no GDS has been written and no whole `signoff` run has been made. The open items are in `signoff/pending`.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock | 1.0 GHz at SS, 0.63 V, 100 C | setup WNS +42.7 ps at placement (ideal clocks), +15.9 ps after the clock tree | `place_1`, `cts_1` |
-| Hold at SS and FF, func and shift | no violation | -60.8 ps at FF after the clock tree | `cts_1` |
+| Core clock | 1.0 GHz at SS, 0.63 V, 100 C | setup WNS +42.7 ps at placement (ideal clocks), +32.9 ps after the clock tree, +108.7 ps routed (flow's extraction) | `place_1`, `cts_2`, `route_1` |
+| Hold at SS and FF, func and shift | no violation | +9.7 ps at FF after the clock tree, -37.4 ps at FF and -57.7 ps at SS routed (flow's extraction, func) | `cts_2`, `route_1` |
 | Throughput | 64 bytes and one header a cycle | 64 bytes and 1 descriptor a cycle | bench `test=workload` |
 | Beat latency | 9 cycles at most | 8 cycles in every run | bench, all runs |
 | SLVT share | 32% of cells at most | 2.5% at placement | `place_1`, `make check-slvt` |
 | Static IR drop | 3% per rail | not run | |
 | Static context read | one cycle with bank select | one cycle in RTL, met at placement | `place_1` |
 | Withdrawn 256x128 macro | none, synthesis stops on it | none, the guard stops on a planted one | `make flow-withdrawn-selftest` |
-| Size | about 50,000 instances | 40,086 cells synthesized, 46,400 placed | `synth_1`, `place_1` |
+| Size | about 50,000 instances | 40,086 cells synthesized, 46,400 placed, 48,772 after the clock tree | `synth_1`, `place_1`, `cts_2` |
 | Outline | H = 1.25 W at 52% | core 125.4 x 156.9 um, die 129.8 x 161.2 um | `place_1` |
 
-Runs are recorded in `runs/runs.rst`. Timing figures at placement rest on the macros' typical-only Liberty with a 10% derate, so they are estimates.
+Runs are recorded in `runs/runs.rst`. Timing figures rest on the macros' typical-only Liberty with a 10% derate, so they are estimates.
 
 ## Tools
 
