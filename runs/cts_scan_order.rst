@@ -96,3 +96,9 @@ Open points
 - The two slacks at FF and SS after CTS are from one session with both corners, placement parasitics
   and clock wires estimated on M5.
 - The floorplan and scan check (`make flow-check`) and sign-off were not run on this database.
+
+The scan shift simulation (``make check-scan-shift``) passed on the routed
+database of this build, with no annotated delays::
+
+    SHIFT PASS 28 chains
+    PASS check-scan-shift 28 chains shifted, 9338 flops

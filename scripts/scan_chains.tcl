@@ -337,6 +337,10 @@ set ports {}
 array set port_width {}
 array set port_direction {}
 foreach bterm [$block getBTerms] {
+  # Supply pins of a routed block are not in the written netlist.
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
   set name [$bterm getName]
   set bit -1
   if {[regexp {^(.*)\[(\d+)\]$} $name -> base bit]} {

@@ -17,6 +17,7 @@ The design is **not signed off**. The full RTL passes its bench, coverage and mu
 | SLVT share | 32% of cells at most | 2.5% at placement | `place_1`, `make check-slvt` |
 | Static IR drop | 3% per rail | not run | |
 | Static context read | one cycle with bank select | one cycle in RTL, met at placement | `place_1` |
+| Scan chains | at most 400 flops, one domain each | 28 chains, 9,338 flops, all shift through on the routed netlist | `route_1`, `make check-scan-shift` |
 | Withdrawn 256x128 macro | none, synthesis stops on it | none, the guard stops on a planted one | `make flow-withdrawn-selftest` |
 | Size | about 50,000 instances | 40,086 cells synthesized, 46,400 placed, 48,772 after the clock tree | `synth_1`, `place_1`, `cts_2` |
 | Outline | H = 1.25 W at 52% | core 125.4 x 156.9 um, die 129.8 x 161.2 um | `place_1` |
