@@ -30,9 +30,30 @@ Power
 
 The static drop is analysed with feed points on the M9 straps under 16 um
 bump pads at a 40 um pitch for each rail. That bump map is an assumption
-about the chip, and a different map changes the block's drop. The
-specification's 3% limit is the block's share. In a hierarchy the drops of
-the levels add, so the chip's grid must leave this share to the block.
+about the chip, and a different map changes the block's drop. We assume the
+pads below, in block coordinates. The M9 straps run north to south at a
+20 um pitch for each rail, so every pad covers one strap of its own net.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Pad centres x (um)
+     - Pad centres y (um)
+     - Pads
+   * - VDD
+     - 6.16 + 40 i
+     - 10 + 40 j
+     - 16
+   * - VSS
+     - 26.16 + 40 i
+     - 30 + 40 j
+     - 12
+
+``make power-sources`` writes the feed points, every 2 um along each strap
+under a pad, into ``signoff/rxv.power.toml``. The specification's 3% limit is
+the block's share. In a hierarchy the drops of the levels add, so the chip's
+grid must leave this share to the block.
 
 Transport engine
 ----------------

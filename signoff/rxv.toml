@@ -1,11 +1,12 @@
-include = "signoff/rxv.limits.toml"
+# rxv.power.toml holds the feed points under the assumed bumps, from make power-sources
+include = ["signoff/rxv.limits.toml", "signoff/rxv.power.toml"]
 design = "design.json"
 patience = 4
 
 [files]
 synth = "build/flow/results/asap7/rxv/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/rxv/base/6_final.odb"
-gds = "build/flow/results/asap7/rxv/base/6_final.gds"
+odb = "build/flow/results/asap7/rxv/eco/6_final.odb"
+gds = "build/flow/results/asap7/rxv/eco/6_final.gds"
 
 # MODES
 [[mode]]
