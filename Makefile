@@ -19,3 +19,4 @@ include tb/bench.mk
 include flow/rxv.mk
 include scripts/checks.mk
 include signoff/signoff.mk
+include flow/handoff.mk

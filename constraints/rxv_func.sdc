@@ -13,7 +13,8 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # DRIVERS AND LOADS
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+# The hand-off timing views are written without the driver, since the model would count it into every arc.
+if {![info exists ::env(RXV_VIEW)]} { set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs] }
 set_load 5 [all_inputs]
 set_load 5 [all_outputs]
 

@@ -29,7 +29,8 @@ if {$scan_case} {
 }
 
 # DRIVERS AND LOADS
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+# The hand-off timing views are written without the driver, since the model would count it into every arc.
+if {![info exists ::env(RXV_VIEW)]} { set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs] }
 set_load 5 [all_inputs]
 set_load 5 [all_outputs]
 
@@ -76,6 +77,16 @@ if {!$scan_case} {
   foreach clock {clk_core clk_pt clk_reg} {
     set_input_delay {*}[at_mean_arrival $clock] -max 5000 -add_delay [get_ports {scan_en scan_mode}]
     set_input_delay {*}[at_mean_arrival $clock] -min 0 -add_delay [get_ports {scan_en scan_mode}]
+  }
+  # Each domain's budget counts from its own clock, so a launch against one clock is not timed into
+  # the registers of another. Their trees differ by over 200 ps, which no tester edge relates.
+  foreach launch {clk_core clk_pt clk_reg} {
+    foreach capture {clk_core clk_pt clk_reg} {
+      if {$launch ne $capture} {
+        # scan_en, scan_mode: budget of the capturing domain only
+        set_false_path -from [get_clocks $launch] -through [get_ports {scan_en scan_mode}] -to [get_clocks $capture]
+      }
+    }
   }
 }
 if {[info exists ::env(RXV_SDC)]} {

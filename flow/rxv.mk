@@ -50,7 +50,7 @@ flow-withdrawn-selftest: flow-tech
 	fi
 
 # STAGES
-.PHONY: synth floorplan place place-gp cts route finish
+.PHONY: synth floorplan place place-gp cts route
 synth: flow-withdrawn
 	$(RXV_ORFS) synth
 
@@ -69,8 +69,56 @@ cts: place
 route: cts
 	$(RXV_ORFS) route
 
-finish: route
-	$(RXV_ORFS) finish
+# ECO
+# Hold repair on the routed database with extracted wires, written as the route result of the
+# variant eco, which the finishing stages then take.
+RXV_ECO_RESULTS := $(RXV_WORK)/results/asap7/rxv/eco
+RXV_ECO_LOGS    := $(RXV_WORK)/logs/asap7/rxv/eco
+RXV_ECO_ORFS     = $(RXV_ORFS) FLOW_VARIANT=eco
+RXV_OPENROAD     = openroad -exit -no_init -no_splash -threads $(RXV_THREADS)
+# ps of setup margin at the ECO, for the difference between the flow's extraction and sign-off's
+RXV_ECO_SETUP_MARGIN := 5
+
+.PHONY: eco eco-stage
+eco: route
+	$(MAKE) --no-print-directory -f $(RXV_ROOT)/flow/rxv.mk eco-stage
+
+eco-stage: $(RXV_ECO_RESULTS)/5_route.odb
+
+$(RXV_ECO_RESULTS)/5_route.odb: $(RXV_RESULTS)/5_route.odb $(RXV_ROOT)/flow/stages/eco_hold.tcl
+	mkdir -p $(RXV_ECO_RESULTS) $(RXV_ECO_LOGS)
+	cp $(RXV_RESULTS)/5_route.odb $(RXV_ECO_RESULTS)/5_4_eco_in.odb
+	cp $(RXV_RESULTS)/5_route.sdc $(RXV_ECO_RESULTS)/5_4_eco_in.sdc
+	RXV_ODB=$(RXV_ECO_RESULTS)/5_4_eco_in.odb RXV_SPEF=$(RXV_ECO_RESULTS)/5_4_eco_in.spef \
+	  $(RXV_OPENROAD) $(RXV_ROOT)/flow/scripts/extract_spef.tcl > $(RXV_ECO_LOGS)/5_4_eco_extract.log 2>&1
+	RXV_ECO_SPEF=$(RXV_ECO_RESULTS)/5_4_eco_in.spef RXV_ECO_SETUP_MARGIN=$(RXV_ECO_SETUP_MARGIN) \
+	  $(RXV_ECO_ORFS) run RUN_SCRIPT=$(RXV_ROOT)/flow/stages/eco_hold.tcl RUN_LOG_NAME_STEM=5_4_eco > /dev/null
+	@grep -E '^ECO|^\[ERROR' $(RXV_ECO_LOGS)/5_4_eco.log
+	@test -s $@
+
+# FINISH
+# Fill, final report and GDS of the ECO variant. The ORFS step targets run without their
+# prerequisites, which the variant does not hold.
+.PHONY: finish
+finish: eco
+	$(RXV_ECO_ORFS) do-finish
+	$(RXV_ECO_ORFS) do-gds
+
+# TIMING OF THE FINAL DATABASE
+# One corner a session, with the final report's extracted wires.
+RXV_FINAL_ODB  := $(RXV_ECO_RESULTS)/6_final.odb
+RXV_FINAL_SPEF := $(RXV_ECO_RESULTS)/6_final.spef
+
+.PHONY: final-timing
+final-timing:
+	for corner in SS FF; do \
+	  for mode in func shift; do \
+	    RXV_ODB=$(RXV_FINAL_ODB) RXV_SPEF=$(RXV_FINAL_SPEF) RXV_CORNER=$$corner SCAN_CASE=$$([ $$mode = shift ] && echo 1 || echo 0) \
+	    RXV_SDC=$(RXV_ROOT)/constraints/rxv_$$mode.sdc RXV_REPORT=$(RXV_ECO_LOGS)/final_timing_$${mode}_$$corner.txt \
+	      $(RXV_OPENROAD) $(RXV_ROOT)/flow/scripts/report_timing.tcl > $(RXV_ECO_LOGS)/final_timing_$${mode}_$$corner.log 2>&1 || exit 1; \
+	    echo "$$mode $$corner: $$(tr '\n' ' ' < $(RXV_ECO_LOGS)/final_timing_$${mode}_$$corner.txt)"; \
+	  done; \
+	done
 
 # CHECKS THROUGH GLOBAL PLACEMENT
 RXV_EARLY_OUT ?= build/signoff/rxv.early
@@ -89,10 +137,18 @@ flow-ci: flow-check flow-early
 flow-clean:
 	rm -rf $(RXV_WORK)/results $(RXV_WORK)/logs $(RXV_WORK)/reports $(RXV_WORK)/objects
 
+# POWER FEED POINTS
+# Points on the M9 straps under the assumed bump pads, for signoff's drop analysis.
+.PHONY: power-sources
+power-sources: floorplan
+	cd $(RXV_ROOT) && RXV_ODB=$(RXV_RESULTS)/2_floorplan.odb RXV_POWER_TOML=signoff/rxv.power.toml \
+	  $(RXV_OPENROAD) flow/scripts/bump_sources.tcl
+
 # LAYOUT PICTURE
-RXV_IMAGE_ODB ?= $(RXV_RESULTS)/3_place.odb
+RXV_IMAGE_ODB ?= $(RXV_ECO_RESULTS)/6_final.odb
+RXV_IMAGE ?= runs/final_1.png
 
 .PHONY: layout-image
 layout-image:
-	cd $(RXV_ROOT) && RXV_ODB=$(RXV_IMAGE_ODB) RXV_IMAGE=$(RXV_ROOT)/runs/place_1.png QT_QPA_PLATFORM=offscreen \
+	cd $(RXV_ROOT) && RXV_ODB=$(RXV_IMAGE_ODB) RXV_IMAGE=$(RXV_ROOT)/$(RXV_IMAGE) QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_splash flow/scripts/layout_image.tcl

@@ -13,13 +13,26 @@ read_liberty $lib_dir/fakeram_256x64.lib
 read_liberty $lib_dir/fakeregfile_128x64.lib
 
 read_db $::env(RXV_ODB)
-read_sdc $::env(RXV_SDC)
+set routed [expr {[info exists ::env(RXV_SPEF)] && $::env(RXV_SPEF) ne ""}]
+if {$routed} {
+  set ::clock_tree_built 1
+}
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 
 # PARASITICS
-# Before routing the wires are estimated from placement.
-if {[llength [get_nets -quiet *]] > 0} {
-  estimate_parasitics -placement
+# Routed wires come from extraction and are read ahead of the SDC, whose port budgets count from
+# the clock's mean arrival. Earlier wires are estimated from placement.
+if {$routed} {
+  read_spef $::env(RXV_SPEF)
+  read_sdc $::env(RXV_SDC)
+  set_propagated_clock [all_clocks]
+  # the SDC's port loads are timed only once the wires are read again
+  read_spef $::env(RXV_SPEF)
+} else {
+  read_sdc $::env(RXV_SDC)
+  if {[llength [get_nets -quiet *]] > 0} {
+    estimate_parasitics -placement
+  }
 }
 
 set report [open $::env(RXV_REPORT) w]
@@ -28,6 +41,9 @@ puts $report "corner $corner"
 puts $report "wns [sta::worst_slack -max]"
 puts $report "tns [sta::total_negative_slack -max]"
 puts $report "hold_wns [sta::worst_slack -min]"
+puts $report "hold_tns [sta::total_negative_slack -min]"
+puts $report "setup_violations [sta::endpoint_violation_count max]"
+puts $report "hold_violations [sta::endpoint_violation_count min]"
 close $report
 
 report_checks -path_delay max -group_path_count 1 -format end

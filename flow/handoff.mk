@@ -1,0 +1,126 @@
+# HAND-OFF VIEWS
+HANDOFF_OUT ?= build/handoff
+HANDOFF_ODB ?= build/flow/results/asap7/rxv/eco/6_final.odb
+HANDOFF_GDS ?= $(dir $(HANDOFF_ODB))6_final.gds
+HANDOFF_MACROS ?= build/flow/tech/macros.mk
+HANDOFF_THREADS ?= 4
+
+# Only extracted parasitics are handed off. Placement estimates serve trials on an unrouted database.
+HANDOFF_PARASITICS ?= extracted
+
+HANDOFF_VIEWS := rxv_top.gds rxv_top.lef rxv_top.v rxv_top_pg.v rxv_top.spef \
+  rxv_top_ss.lib rxv_top_ff.lib rxv_top_func.sdc rxv_top_shift.sdc rxv_top_pins.txt
+HANDOFF_FILES := $(addprefix $(HANDOFF_OUT)/,$(HANDOFF_VIEWS) MANIFEST)
+HANDOFF_LOGS := $(HANDOFF_OUT)/logs
+HANDOFF_DATABASE := $(wildcard $(HANDOFF_ODB))
+HANDOFF_SCRIPT := flow/scripts/write_views.tcl
+HANDOFF_CONSTRAINTS := constraints/scan_ports.tcl /opt/signoff/sdc.tcl
+
+# One openroad session for each view. A session that fails or writes an empty file leaves nothing behind.
+handoff_session = echo "handoff $(1)" && mkdir -p $(HANDOFF_LOGS) && \
+  { HANDOFF_OUT=$(HANDOFF_OUT) HANDOFF_ODB=$(HANDOFF_ODB) HANDOFF_MACROS=$(HANDOFF_MACROS) \
+    HANDOFF_SPEF=$(HANDOFF_OUT)/rxv_top.spef HANDOFF_PARASITICS=$(HANDOFF_PARASITICS) $(2) \
+    openroad -exit -no_init -no_splash -threads $(HANDOFF_THREADS) $(HANDOFF_SCRIPT) > $(HANDOFF_LOGS)/$(1).log 2>&1 \
+    && $(foreach file,$(3),[ -s $(file) ] &&) true; } \
+  || { tail -20 $(HANDOFF_LOGS)/$(1).log; rm -f $(3); echo "FAIL handoff $(1), see $(HANDOFF_LOGS)/$(1).log"; exit 1; }
+
+.PHONY: handoff handoff-check handoff-source handoff-gds-source handoff-selftest
+.PHONY: handoff-gds handoff-lef handoff-netlist handoff-spef handoff-lib handoff-sdc
+handoff: handoff-check
+
+handoff-gds: $(HANDOFF_OUT)/rxv_top.gds
+handoff-lef: $(HANDOFF_OUT)/rxv_top.lef
+handoff-netlist: $(HANDOFF_OUT)/rxv_top.v $(HANDOFF_OUT)/rxv_top_pg.v
+handoff-spef: $(HANDOFF_OUT)/rxv_top.spef
+handoff-lib: $(HANDOFF_OUT)/rxv_top_ss.lib $(HANDOFF_OUT)/rxv_top_ff.lib
+handoff-sdc: $(HANDOFF_OUT)/rxv_top_func.sdc $(HANDOFF_OUT)/rxv_top_shift.sdc
+
+handoff-check: $(HANDOFF_FILES) | handoff-source
+	CHECK_DIR=$(HANDOFF_OUT) CHECK_ODB=$(HANDOFF_ODB) CHECK_PINS=flow/pins/rxv_pins.txt \
+	  openroad -exit -no_init -no_splash -threads $(HANDOFF_THREADS) flow/scripts/check_views.tcl
+
+handoff-source:
+	@[ -f "$(HANDOFF_ODB)" ] || { echo "FAIL handoff no final database $(HANDOFF_ODB) (set HANDOFF_ODB)"; exit 1; }
+	@[ "$(HANDOFF_PARASITICS)" = extracted ] || echo "WARNING handoff SPEF and Liberty from $(HANDOFF_PARASITICS) parasitics, for trials only"
+
+handoff-gds-source:
+	@[ -f "$(HANDOFF_GDS)" ] || { echo "FAIL handoff no GDS $(HANDOFF_GDS) (set HANDOFF_GDS)"; exit 1; }
+
+# LAYOUT AND ABSTRACT
+$(HANDOFF_OUT)/rxv_top.gds: $(wildcard $(HANDOFF_GDS)) | handoff-gds-source
+	mkdir -p $(HANDOFF_OUT)
+	cp $(HANDOFF_GDS) $@
+
+$(HANDOFF_OUT)/rxv_top.lef: $(HANDOFF_DATABASE) $(HANDOFF_SCRIPT) | handoff-source
+	@$(call handoff_session,lef,HANDOFF_VIEW=lef,$@)
+
+# NETLISTS
+$(HANDOFF_OUT)/rxv_top.v $(HANDOFF_OUT)/rxv_top_pg.v &: $(HANDOFF_DATABASE) $(HANDOFF_SCRIPT) | handoff-source
+	@$(call handoff_session,netlist,HANDOFF_VIEW=netlist,$(HANDOFF_OUT)/rxv_top.v $(HANDOFF_OUT)/rxv_top_pg.v)
+
+# PARASITICS
+$(HANDOFF_OUT)/rxv_top.spef: $(HANDOFF_DATABASE) $(HANDOFF_SCRIPT) | handoff-source
+	@$(call handoff_session,spef,HANDOFF_VIEW=spef,$@)
+
+# TIMING MODELS
+# RXV_VIEW drops the input driver from the SDC, and each corner has a session of its own.
+$(HANDOFF_OUT)/rxv_top_%.lib: $(HANDOFF_OUT)/rxv_top.spef constraints/rxv_func.sdc $(HANDOFF_CONSTRAINTS) $(HANDOFF_SCRIPT) | handoff-source
+	@$(call handoff_session,lib_$*,HANDOFF_VIEW=lib HANDOFF_CORNER=$* HANDOFF_SDC=constraints/rxv_func.sdc RXV_VIEW=1,$@)
+
+# CONSTRAINTS
+$(HANDOFF_OUT)/rxv_top_func.sdc: $(HANDOFF_OUT)/rxv_top.spef constraints/rxv_func.sdc $(HANDOFF_CONSTRAINTS) $(HANDOFF_SCRIPT) | handoff-source
+	@$(call handoff_session,sdc_func,HANDOFF_VIEW=sdc HANDOFF_MODE=func HANDOFF_SDC=constraints/rxv_func.sdc,$@)
+
+$(HANDOFF_OUT)/rxv_top_shift.sdc: $(HANDOFF_OUT)/rxv_top.spef constraints/rxv_shift.sdc $(HANDOFF_CONSTRAINTS) $(HANDOFF_SCRIPT) | handoff-source
+	@$(call handoff_session,sdc_shift,HANDOFF_VIEW=sdc HANDOFF_MODE=shift HANDOFF_SDC=constraints/rxv_shift.sdc SCAN_CASE=1,$@)
+
+# PIN ORDER
+$(HANDOFF_OUT)/rxv_top_pins.txt: flow/pins/rxv_pins.txt
+	mkdir -p $(HANDOFF_OUT)
+	cp $< $@
+
+# MANIFEST
+handoff_corner = $(shell sed -n 's/^ *nom_$(2) *: *\([^;]*\);.*/\1/p' $(1))
+
+$(HANDOFF_OUT)/MANIFEST: $(addprefix $(HANDOFF_OUT)/,$(HANDOFF_VIEWS))
+	@{ \
+	  printf '%-18s %s\n' \
+	    rxv_top.gds "$(HANDOFF_GDS)" \
+	    rxv_top.lef "$(HANDOFF_ODB), abstract with occupied layers blocked" \
+	    rxv_top.v "$(HANDOFF_ODB), without fill, tap and decap cells" \
+	    rxv_top_pg.v "$(HANDOFF_ODB), without fill, tap and decap cells, with supply pins" \
+	    rxv_top.spef "$(HANDOFF_ODB), $(HANDOFF_PARASITICS) parasitics, the one ASAP7 RC set" \
+	    rxv_top_ss.lib "$(HANDOFF_ODB) and rxv_top.spef, func mode, SS $(call handoff_corner,$(HANDOFF_OUT)/rxv_top_ss.lib,voltage) V $(call handoff_corner,$(HANDOFF_OUT)/rxv_top_ss.lib,temperature) C" \
+	    rxv_top_ff.lib "$(HANDOFF_ODB) and rxv_top.spef, func mode, FF $(call handoff_corner,$(HANDOFF_OUT)/rxv_top_ff.lib,voltage) V $(call handoff_corner,$(HANDOFF_OUT)/rxv_top_ff.lib,temperature) C" \
+	    rxv_top_func.sdc "$(HANDOFF_ODB) and rxv_top.spef, func mode, reference pins chosen at SS" \
+	    rxv_top_shift.sdc "$(HANDOFF_ODB) and rxv_top.spef, shift mode with scan_en and scan_mode at 1, reference pins chosen at SS" \
+	    rxv_top_pins.txt "flow/pins/rxv_pins.txt"; \
+	} > $@
+
+# CHECK SELF-TEST
+# A small die with three ports and a folder of bad views: the LEF is 1 um too tall, a Liberty pin is
+# missing, the netlist is empty, the SPEF lacks the one loaded net and the GDS is text. Each must be found.
+HANDOFF_SELFTEST_OUT ?= build/handoff-selftest
+
+handoff-selftest:
+	rm -rf $(HANDOFF_SELFTEST_OUT)
+	mkdir -p $(HANDOFF_SELFTEST_OUT)/views
+	cp tests/cases/handoff_wrong_size.lef $(HANDOFF_SELFTEST_OUT)/views/rxv_top.lef
+	cp tests/cases/handoff_missing_pin.lib $(HANDOFF_SELFTEST_OUT)/views/rxv_top_ss.lib
+	cp tests/cases/handoff_missing_pin.lib $(HANDOFF_SELFTEST_OUT)/views/rxv_top_ff.lib
+	cp tests/cases/handoff_wrong_size.lef $(HANDOFF_SELFTEST_OUT)/views/rxv_top.gds
+	cp flow/pins/rxv_pins.txt $(HANDOFF_SELFTEST_OUT)/views/rxv_top_pins.txt
+	touch $(HANDOFF_SELFTEST_OUT)/views/rxv_top.v
+	printf '*SPEF "IEEE 1481-1998"\n*DESIGN "rxv_top"\n*D_NET clk_core 0.1\n*END\n' > $(HANDOFF_SELFTEST_OUT)/views/rxv_top.spef
+	CHECK_DIR=$(HANDOFF_SELFTEST_OUT)/views CHECK_DEF=tests/cases/handoff_die.def \
+	CHECK_LEFS=$(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef CHECK_PINS=flow/pins/rxv_pins.txt \
+	  openroad -exit -no_init -no_splash -threads 1 flow/scripts/check_views.tcl \
+	  > $(HANDOFF_SELFTEST_OUT)/check.log 2>&1; \
+	  status=$$?; log=$(HANDOFF_SELFTEST_OUT)/check.log; cat $$log; \
+	  if [ $$status -ne 0 ] && grep -q '^FAIL check-handoff' $$log \
+	    && grep -q '^problem: rxv_top.lef: SIZE 10 BY 13, die 10.000 BY 12.000' $$log \
+	    && grep -q '^problem: rxv_top_ss.lib: no pin data\[1\]' $$log \
+	    && grep -q '^problem: rxv_top.v: empty' $$log \
+	    && grep -q '^problem: rxv_top.spef: 1 loaded nets without parasitics, first feed' $$log \
+	    && grep -q '^problem: rxv_top.gds: not a GDS stream' $$log; \
+	  then echo "PASS handoff-selftest"; else echo "FAIL handoff-selftest"; exit 1; fi

@@ -1,0 +1,105 @@
+# Post-route setup and hold repair on extracted wires, rerouting only the nets it touches.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_4_eco_in.odb 5_4_eco_in.sdc
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+# PARASITICS
+# The routed wires come from a separate extraction session, since extract_parasitics drops the
+# router's patches from the database it runs on. Nets that repair creates or splits fall back to
+# placement estimates.
+estimate_parasitics -placement
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RXV_ECO_SPEF)
+}
+
+# The committed SDC is read again once the wires are known, so that port budgets count from the
+# mean clock arrival of the routed tree at each corner, as sign-off counts them.
+# The SDC's port loads are timed only once the wires are read again.
+set ::clock_tree_built 1
+read_sdc $::env(RXV_SDC)
+set_propagated_clock [all_clocks]
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RXV_ECO_SPEF)
+}
+puts [format "ECO before: setup %.1f ps, hold %.1f ps, hold TNS %.1f ps" \
+  [sta::worst_slack -max] [sta::worst_slack -min] [sta::total_negative_slack -min]]
+
+# CELLS BEFORE REPAIR
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [$inst getMaster]
+}
+
+# ROUTING SETTINGS
+# As in the route stage: the platform's layer adjustment and our clock layers.
+source $::env(FASTROUTE_TCL)
+source $::env(PRE_GLOBAL_ROUTE_TCL)
+set_dont_use $::env(DONT_USE_CELLS)
+
+# REPAIR
+remove_fillers
+global_route -start_incremental
+# Setup first, with a small margin for the difference between this session's extraction and
+# sign-off's. Hold repair then keeps that setup slack.
+repair_timing -setup -setup_margin $::env(RXV_ECO_SETUP_MARGIN) -repair_tns 100 -verbose
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+
+# Only the new buffers move: the routed cells are locked while they are legalized.
+set added {}
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name]} {
+    lappend added $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# TOUCHED NETS
+# A net that meets a new buffer lost or gained pins, so its old wires are removed and it is
+# routed again. Nets of resized cells keep their pins, but the pin shapes can differ.
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set is_new [expr {![dict exists $before $name]}]
+  if {!$is_new && [dict get $before $name] eq [$inst getMaster]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "ECO: [llength $added] cells added, [dict size $touched] nets to route again"
+# The new nets' guides can cross tiles that the routed wires already fill, and the detailed router
+# then finds its own way, so global congestion here is reported, not fatal.
+global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+
+# DETAILED ROUTE
+detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/eco_maze.log \
+  -or_seed 1 -verbose 1
+if {![design_is_routed]} {
+  utl::error FLW 940 "ECO left unrouted nets"
+}
+
+# FILL
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+write_db $::env(RESULTS_DIR)/5_route.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/5_route.sdc
