@@ -2,10 +2,11 @@ FLOW_HOME ?= /opt/orfs/flow
 ASAP7_HOME := $(FLOW_HOME)/platforms/asap7
 CHECKS_BUILD ?= build/checks
 CHECKS_THREADS ?= 2
-FLOW_RESULTS ?= $(firstword $(wildcard build/flow/results/asap7/*/base))
+FLOW_RESULTS ?= build/flow/results/asap7/rxv
 
-# Newest database of the flow, first found in this order
-flow_database = $(firstword $(wildcard $(addprefix $(FLOW_RESULTS)/,$(1))))
+# Newest database of the flow: the ECO's final or routed one, else the base flow's in the order given
+flow_database = $(firstword $(wildcard $(FLOW_RESULTS)/eco/6_final.odb $(FLOW_RESULTS)/eco/5_route.odb \
+                  $(addprefix $(FLOW_RESULTS)/base/,$(1))))
 
 ASAP7_CELL_LEFS := $(ASAP7_HOME)/lef/asap7_tech_1x_201209.lef \
                    $(ASAP7_HOME)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
@@ -13,15 +14,15 @@ ASAP7_CELL_LEFS := $(ASAP7_HOME)/lef/asap7_tech_1x_201209.lef \
                    $(ASAP7_HOME)/lef/asap7sc7p5t_28_R_1x_220121a.lef
 
 .PHONY: checks checks-selftest
-checks: check-slvt check-scan-shift check-x-after-reset
-checks-selftest: check-slvt-selftest check-scan-shift-selftest check-x-after-reset-selftest
+checks: check-slvt check-scan-shift check-x-after-reset check-shift-hold
+checks-selftest: check-slvt-selftest check-scan-shift-selftest check-x-after-reset-selftest check-shift-hold-selftest
 
 # SLVT SHARE
 SLVT_DB ?= $(call flow_database,6_final.odb 5_route.odb 4_cts.odb 3_place.odb 3_5_place_dp.odb)
 
 .PHONY: check-slvt check-slvt-selftest
 check-slvt:
-	@[ -n "$(SLVT_DB)" ] || { echo "FAIL check-slvt no placed or final database under $(or $(FLOW_RESULTS),build/flow)"; exit 1; }
+	@[ -n "$(SLVT_DB)" ] || { echo "FAIL check-slvt no placed or final database under $(FLOW_RESULTS)"; exit 1; }
 	SLVT_ODB=$(SLVT_DB) \
 	  openroad -exit -no_init -no_splash -threads $(CHECKS_THREADS) scripts/check_slvt.tcl
 
@@ -43,7 +44,7 @@ SCAN_DB ?= $(call flow_database,6_final.odb 5_route.odb 4_cts.odb 3_place.odb 3_
 
 .PHONY: check-scan-shift check-scan-shift-selftest
 check-scan-shift:
-	@[ -n "$(SCAN_DB)" ] || { echo "FAIL check-scan-shift no placed or final database under $(or $(FLOW_RESULTS),build/flow)"; exit 1; }
+	@[ -n "$(SCAN_DB)" ] || { echo "FAIL check-scan-shift no placed or final database under $(FLOW_RESULTS)"; exit 1; }
 	SCAN_ODB=$(SCAN_DB) \
 	SCAN_OUT=$(CHECKS_BUILD)/scan-shift CHECK_THREADS=$(CHECKS_THREADS) \
 	  scripts/check_scan_shift.sh
@@ -93,3 +94,61 @@ check-x-after-reset-selftest:
 	  if [ $$status -ne 0 ] && grep -q '^FAIL check-x-after-reset [0-9]* unknown' $(CHECKS_BUILD)/x-after-reset-selftest.log \
 	    && grep -q '^$(X_SELFTEST_OUTPUT) *unknown' $(CHECKS_BUILD)/x-after-reset-selftest.log; \
 	  then echo "PASS check-x-after-reset-selftest"; else echo "FAIL check-x-after-reset-selftest"; exit 1; fi
+
+# SHIFT TIMING WITH SCAN_EN FREE
+# Sign-off holds scan_en at 1 in shift, where the clock gates pass no rising edge and the flops behind
+# them go untimed. This times shift again as the flow sees it, on extracted wires at each corner.
+SHIFT_DB ?= $(call flow_database,5_route.odb)
+SHIFT_OUT := $(CHECKS_BUILD)/shift-hold
+SHIFT_CORNERS := SS FF
+SHIFT_TIMEOUT := 3600
+
+.PHONY: check-shift-hold check-shift-hold-selftest
+check-shift-hold:
+	@[ -n "$(SHIFT_DB)" ] || { echo "FAIL check-shift-hold no routed database under $(FLOW_RESULTS)"; exit 1; }
+	@mkdir -p $(SHIFT_OUT); failed=0; \
+	for corner in $(SHIFT_CORNERS); do \
+	  log=$(SHIFT_OUT)/$$corner.log; \
+	  SHIFT_ODB=$(SHIFT_DB) SHIFT_CORNER=$$corner SHIFT_OUT=$(SHIFT_OUT) SHIFT_SDC= SHIFT_SPEF= SHIFT_PARASITICS= \
+	    timeout $(SHIFT_TIMEOUT) openroad -exit -no_init -no_splash -threads $(CHECKS_THREADS) scripts/check_shift_hold.tcl \
+	    > $$log 2>&1; \
+	  status=$$?; grep -e '^shift-hold' -e 'check-shift-hold' $$log; \
+	  if [ $$status -ne 0 ] || ! grep -q "^PASS check-shift-hold $$corner$$" $$log; then \
+	    grep -q "^FAIL check-shift-hold $$corner" $$log || echo "FAIL check-shift-hold $$corner openroad ended with status $$status"; \
+	    echo "see $$log"; failed=1; \
+	  fi; \
+	done; \
+	if [ $$failed -eq 0 ]; then echo "PASS check-shift-hold"; else echo "FAIL check-shift-hold"; exit 1; fi
+
+# Each case must fail for its own reason. One leaves out clk_reg, so that the register bridge's scan
+# flops have no clock. The other holds scan_en at 1, which stops every clock gate. Wires are estimated
+# from placement, so that CI can run it on its own placed database.
+SHIFT_SELFTEST_DB ?= $(call flow_database,6_final.odb 5_route.odb 4_cts.odb 3_place.odb 3_5_place_dp.odb 3_3_place_gp.odb)
+SHIFT_SELFTEST_OUT := $(CHECKS_BUILD)/shift-hold-selftest
+
+check-shift-hold-selftest:
+	@[ -n "$(SHIFT_SELFTEST_DB)" ] || { echo "FAIL check-shift-hold-selftest no placed database under $(FLOW_RESULTS)"; exit 1; }
+	@mkdir -p $(SHIFT_SELFTEST_OUT); \
+	for case in without_clk_reg scan_en_held; do \
+	  SHIFT_ODB=$(SHIFT_SELFTEST_DB) SHIFT_CORNER=SS SHIFT_SDC=tests/cases/shift_$$case.sdc \
+	  SHIFT_OUT=$(SHIFT_SELFTEST_OUT) SHIFT_SPEF= SHIFT_PARASITICS=placement \
+	    timeout 1200 openroad -exit -no_init -no_splash -threads $(CHECKS_THREADS) scripts/check_shift_hold.tcl \
+	    > $(SHIFT_SELFTEST_OUT)/$$case.log 2>&1; \
+	  echo $$? > $(SHIFT_SELFTEST_OUT)/$$case.status; \
+	  grep -e '^shift-hold' -e 'check-shift-hold' $(SHIFT_SELFTEST_OUT)/$$case.log; \
+	done; \
+	log=$(SHIFT_SELFTEST_OUT)/without_clk_reg.log; \
+	clock_lost=0; \
+	if [ "$$(cat $(SHIFT_SELFTEST_OUT)/without_clk_reg.status)" -ne 0 ] \
+	  && grep -q '^FAIL check-shift-hold SS.* [1-9][0-9]* scan flops with no clock' $$log \
+	  && grep -q '^  no clock: u_reg_bridge\.' $$log \
+	  && grep -q '^shift-hold SS clock gates [1-9][0-9]*, passing no clock 0$$' $$log \
+	  && grep -q '^shift-hold SS hold WNS ' $$log; then clock_lost=1; fi; \
+	log=$(SHIFT_SELFTEST_OUT)/scan_en_held.log; \
+	gates_stopped=0; \
+	if [ "$$(cat $(SHIFT_SELFTEST_OUT)/scan_en_held.status)" -ne 0 ] \
+	  && grep -q '^FAIL check-shift-hold SS.* [1-9][0-9]* clock gates passing no clock' $$log \
+	  && grep -q '^shift-hold SS clock gates \([1-9][0-9]*\), passing no clock \1$$' $$log; then gates_stopped=1; fi; \
+	echo "missing clk_reg found: $$clock_lost, stopped clock gates found: $$gates_stopped"; \
+	if [ $$clock_lost -eq 1 ] && [ $$gates_stopped -eq 1 ]; then echo "PASS check-shift-hold-selftest"; \
+	else echo "FAIL check-shift-hold-selftest"; exit 1; fi

@@ -13,7 +13,7 @@ signoff-record:
 	signoff run signoff/rxv.toml -j $(SIGNOFF_CORES) --record --out build/signoff/rxv
 
 # CI
-CI_STEPS := signoff-function flow-withdrawn-selftest flow-ci check-x-after-reset checks-selftest
+CI_STEPS := signoff-function flow-withdrawn-selftest flow-ci check-x-after-reset checks-selftest handoff-selftest
 
 .PHONY: ci
 ci:
@@ -26,5 +26,16 @@ ci:
 	[ $$failed -eq 0 ]
 
 # FULL REBUILD
+# The flow to GDS first, since every later step reads its results. The project's own checks and the
+# whole signoff run then go on past a failure, so that every miss of the run is known.
+SIGNOFF_STEPS := final-timing flow-check flow-withdrawn checks signoff-full handoff
+
 .PHONY: signoff
-signoff: finish checks signoff-full
+signoff: finish
+	@passed=0; failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "=== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "=== $$step FAILED"; fi; \
+	done; \
+	echo "signoff: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
