@@ -24,8 +24,8 @@ First review
      - serious
      - ``ctx_ready`` comes from the holding register's empty flop, and the
        bank rule is applied to the held load.
-     - Sign-off timing of ``ctx_*`` in func at SS. Bench run ``test=loads``
-       offers loads back to back.
+     - Sign-off timing of ``ctx_*`` in func at SS (run ``signoff_1``). Bench
+       run ``test=loads`` offers loads back to back.
    * - R2
      - Loads and commits shared a count-limited forwarding table. Loads on
        other banks every cycle pushed out QP 2's entry between PSN 100 and
@@ -91,8 +91,9 @@ First review
      - minor
      - The flow's shift constraints leave ``scan_en`` free. Only sign-off's
        shift mode holds it at 1.
-     - Sign-off hold in shift at FF, and the scan shift simulation through
-       every chain.
+     - Sign-off hold in shift at FF (run ``signoff_1``), ``make
+       check-shift-hold`` with ``scan_en`` free on ``route_2``, and the scan
+       shift simulation through every chain on ``final_1``.
    * - R10
      - ``DESC_DEPTH`` moves the count by about 3,000 cells against an
        estimate spread of 10,000, and the estimate left out taps, hold
@@ -101,8 +102,9 @@ First review
      - The estimate counts them. The depth is set nearest the planned size,
        and the planned size is corrected in the specification if the design
        is still off.
-     - Cell and instance counts at first synthesis and after placement, in
-       ``runs/``.
+     - Cell and instance counts at first synthesis and after placement
+       (runs ``synth_1``, ``place_1``), and through routing (``route_2``,
+       ``final_1``).
 
 Second review
 -------------
@@ -145,8 +147,9 @@ Second review
      - A project script times shift after routing with ``scan_en`` free,
        with extracted parasitics, 5% OCV and both corners, and fails on any
        violation or unclocked scan flop.
-     - Not built yet. The script runs on the routed database, which the
-       trial netlist does not reach.
+     - ``make check-shift-hold`` (``scripts/check_shift_hold.tcl``) on
+       ``route_2``. Its self-test fails it without ``clk_reg`` and with
+       ``scan_en`` held at 1.
    * - S4
      - The BTH carries a 24-bit QP number, but the stores are addressed by
        bits 8:0. A packet for QP 0x000205 passed against QP 5 and advanced

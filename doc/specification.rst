@@ -288,9 +288,9 @@ Floorplan
 ---------
 
 The outline is a rectangle with height 1.25 times width at 52% utilization
-(standard cells, taps and macros over the core). The outline is fixed at RTL
-freeze from the synthesized area, and the figures in the README name the run
-that gave them. The macros take 3,933 um2 (4 x 16.72 x 42 um and
+(standard cells, taps and macros over the core), sized from the synthesized
+area. It is fixed at RTL freeze: the die is 129.60 x 160.92 um
+(20,855 um2), on the row and track grid nearest the ratio (H = 1.242 W). The macros take 3,933 um2 (4 x 16.72 x 42 um and
 4 x 8.36 x 33.6 um).
 
 * The beat pipeline runs west to east through a middle band, with the aligner
@@ -352,6 +352,14 @@ macro inputs) and the clock tree (about 600) come on top of the synthesized
 cells. ``DESC_DEPTH`` moves the count by about 3,000 cells over its range and
 is set within it to come nearest the planned size. Nothing is added to reach a
 size.
+
+RTL freeze
+----------
+
+The RTL is frozen from the first full pass to GDS (run ``final_1`` in
+``runs/``), which called for no RTL change. From here on an RTL change needs a
+reason from a report, a review or a failing test, and a change asked for as an
+ECO is a script on the frozen database with its own sign-off configuration.
 
 Verification
 ------------

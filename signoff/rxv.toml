@@ -3,10 +3,14 @@ include = ["signoff/rxv.limits.toml", "signoff/rxv.power.toml"]
 design = "design.json"
 patience = 4
 
+# The final database is the ECO's. -D variant=base judges the routed database before it.
+[vars]
+variant = "eco"
+
 [files]
 synth = "build/flow/results/asap7/rxv/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/rxv/eco/6_final.odb"
-gds = "build/flow/results/asap7/rxv/eco/6_final.gds"
+odb = "build/flow/results/asap7/rxv/$variant/6_final.odb"
+gds = "build/flow/results/asap7/rxv/$variant/6_final.gds"
 
 # MODES
 [[mode]]
@@ -45,12 +49,6 @@ reason = "scan flops are swapped in and stitched after placement; the RTL ties s
 
 # CROSSINGS
 [[crossing]]
-scheme = "other"
-from = ["rst_core_n", "rst_pt_n", "rst_reg_n"]
-modes = ["shift"]
-reason = "scan_mode holds every reset synchronizer's output inactive while chains shift"
-
-[[crossing]]
 scheme = "reset"
 from = ["rst_core_n", "rst_pt_n", "rst_reg_n"]
 modes = ["func"]
@@ -82,3 +80,8 @@ reason = "the only writable registers are the counters, which any write clears, 
 patch = "tests/faults/withdrawn_macro.patch"
 command = "make -s -f flow/rxv.mk flow-withdrawn"
 says = "withdrawn macro referenced"
+
+[[allow]]
+what = "constant_output"
+names = ["desc_data[89]", "desc_data[90]", "desc_data[91]", "desc_data[92]", "desc_data[93]", "desc_data[94]", "desc_data[95]"]
+reason = "spare descriptor bits, specified as zero"

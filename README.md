@@ -2,27 +2,31 @@
 
 Kabosu-RXV (`rxv`, top module `rxv_top`) is the RoCEv2 reliable-connection receive validator of one port of a 400 GbE RDMA NIC. It checks every packet of a 512-bit, two-segment stream for ICRC, PSN, opcode order, R_Key, rights and bounds against a 512-entry queue-pair context held in four `fakeram_256x64` and four `fakeregfile_128x64` macros, passes each beat on with a verdict, and queues a descriptor for the transport engine. A 576-bit host-fabric bus is piped through on its own clock. It is implemented flat in ASAP7 at 1.0 GHz with OpenROAD-flow-scripts.
 
-<img src="runs/route_1.png" width="300" alt="rxv after detailed routing: static-context macros along the north edge, hot-state macros along the south edge">
+<img src="runs/final_1.png" width="300" alt="rxv after routing and fill: static-context macros along the north edge, hot-state macros along the south edge">
 
-The design is **not signed off**. The full RTL passes its bench, coverage and mutants, and the block is routed with no overflow and no router DRC violation. The routed database still misses hold (837 endpoints, -37.4 ps at FF in the flow's own extraction), no GDS has been written and no whole `signoff` run has been made. The open items are in `signoff/pending`.
+The design is **not signed off**. The whole `signoff` run `signoff_1` judged the routed database of the flow before its ECO stage: setup and hold are met in both modes at SS, TT and FF, and DRC, LVS, equivalence, gate-level simulation, coverage and mutants pass. It is open on static IR drop (3.08% VDD, 3.18% VSS against 3%), four slew pins at SS and 17 unbuffered `scan_in` ports. The ECO stage (`flow/stages/eco_hold.tcl`), which adds setup and hold margin, stopped in its detailed route with DRT-1231 on two pins of untouched nets, so `make signoff`, whose final database is the ECO's, does not reach GDS yet. The open items are in `signoff/pending`.
+
+The RTL is frozen (`doc/specification.rst`, RTL freeze). The design is one flat level, so `signoff`'s timing is already flat timing.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock | 1.0 GHz at SS, 0.63 V, 100 C | setup WNS +42.7 ps at placement (ideal clocks), +32.9 ps after the clock tree, +108.7 ps routed (flow's extraction) | `place_1`, `cts_2`, `route_1` |
-| Hold at SS and FF, func and shift | no violation | +9.7 ps at FF after the clock tree, -37.4 ps at FF and -57.7 ps at SS routed (flow's extraction, func) | `cts_2`, `route_1` |
+| Core clock | 1.0 GHz at SS, 0.63 V, 100 C | setup WNS +4.9 ps func SS, +809.8 ps shift SS, TNS 0 | `signoff_1` |
+| Hold at SS and FF, func and shift | no violation | +5.2 ps SS, +1.8 ps FF, both modes | `signoff_1` |
+| Shift hold with `scan_en` free | no violation | +5.2 ps SS, +1.8 ps FF, 9,338 scan flops clocked | `route_2`, `make check-shift-hold` |
 | Throughput | 64 bytes and one header a cycle | 64 bytes and 1 descriptor a cycle | bench `test=workload` |
 | Beat latency | 9 cycles at most | 8 cycles in every run | bench, all runs |
-| SLVT share | 32% of cells at most | 2.5% at placement | `place_1`, `make check-slvt` |
-| Static IR drop | 3% per rail | not run | |
-| Static context read | one cycle with bank select | one cycle in RTL, met at placement | `place_1` |
-| Scan chains | at most 400 flops, one domain each | 28 chains, 9,338 flops, all shift through on the routed netlist | `route_1`, `make check-scan-shift` |
+| SLVT share | 32% of cells at most | 2.83% (1,395 of 49,325 cells) | `final_1`, `make check-slvt` |
+| Static IR drop | 3% per rail | 3.08% VDD, 3.18% VSS (estimate, typical-only macro power) | `signoff_1` |
+| DRC | no class beyond a stock block's | 0 judged markers, 0 router violations | `signoff_1`, `route_2` |
+| Static context read | one cycle with bank select | one cycle in RTL, met at SS | `signoff_1` |
+| Scan chains | at most 400 flops, one domain each | 28 chains, 9,338 flops, all shift through | `final_1`, `make check-scan-shift` |
 | Withdrawn 256x128 macro | none, synthesis stops on it | none, the guard stops on a planted one | `make flow-withdrawn-selftest` |
-| Size | about 50,000 instances | 40,086 cells synthesized, 46,400 placed, 48,772 after the clock tree | `synth_1`, `place_1`, `cts_2` |
-| Outline | H = 1.25 W at 52% | core 125.4 x 156.9 um, die 129.8 x 161.2 um | `place_1` |
+| Size | about 50,000 instances | 39,933 cells synthesized, 49,325 cells routed (117,920 instances with fill and taps) | `route_2` |
+| Outline | H = 1.25 W at 52% | die 129.60 x 160.92 um (20,855 um2), core 125.28 x 156.60 um | `route_2` |
 
-Runs are recorded in `runs/runs.rst`. Timing figures rest on the macros' typical-only Liberty with a 10% derate, so they are estimates.
+Runs are recorded in `runs/runs.rst`, and `runs/signoff.csv` holds the run's figures. Timing and power figures rest on the macros' typical-only Liberty, with a 10% derate on their delays, so they are estimates.
 
 ## Tools
 
@@ -34,23 +38,24 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs `signoff run signoff/rxv.toml --only lock,design,bench,coverage,mutants`, the withdrawn-macro guard on a planted reference, the flow through global placement, the floorplan and scan check, `signoff run --early` on the placed database, the four-state reset simulation, and the self-tests of the project's own checks. Other targets:
+It runs `signoff run signoff/rxv.toml --only lock,design,bench,coverage,mutants`, the withdrawn-macro guard on a planted reference, the flow through global placement, the floorplan and scan check, `signoff run --early` on the placed database, the four-state reset simulation, and the self-tests of the project's own checks and of the hand-off view check. Other targets:
 
 | Target | What it does |
 |---|---|
 | `make bench` | the 12 bench runs on the RTL in Verilator |
 | `make model` | both Murphi models (outside CI) |
-| `make synth`, `floorplan`, `place`, `cts`, `route`, `finish` | flow stages, each saving its database under `build/flow` |
-| `make checks` | scan shift simulation, four-state reset simulation, SLVT share |
-| `make signoff` | the full flow to GDS, the project's checks and a whole `signoff` run |
+| `make synth`, `floorplan`, `place`, `cts`, `route` | flow stages, each saving its database under `build/flow` |
+| `make eco`, `finish` | post-route repair on extracted wires, then fill, final report and GDS, as the flow variant `eco` |
+| `make checks` | scan shift simulation, shift timing with `scan_en` free, four-state reset simulation, SLVT share |
+| `make handoff` | GDS, LEF, Liberty for SS and FF, netlists, SPEF, SDC per mode and the pin order in `build/handoff` |
+| `make power-sources` | the feed points under the assumed bump pads, `signoff/rxv.power.toml` |
+| `make signoff` | the full flow to GDS, the project's checks, a whole `signoff` run and the hand-off views |
 
 `build/` may be a link to a folder elsewhere, and every result is rebuilt from committed files.
 
 ## Project's own checks
 
-`signoff` does not trace scan chains, simulate four-state reset behaviour or count SLVT cells, so short scripts in `scripts/` do. The four-state simulation runs Icarus on the RTL as elaborated by `read_slang`, because Icarus 13 cannot read some of the RTL's SystemVerilog. Each check has a self-test that must see it fail on a bad input from `tests/cases/`.
-
-The design is one flat level, so `signoff`'s timing is already flat timing.
+`signoff` does not trace scan chains, time shift with `scan_en` free, simulate four-state reset behaviour or count SLVT cells, so short scripts in `scripts/` do. The four-state simulation runs Icarus on the RTL as elaborated by `read_slang`, because Icarus 13 cannot read some of the RTL's SystemVerilog. Each check has a self-test that must see it fail on a bad input from `tests/cases/`.
 
 ## Layout of the repository
 
