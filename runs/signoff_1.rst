@@ -5,6 +5,18 @@ signoff_1: first whole sign-off run
 streamed database of ``route_2``. The ECO stage had stopped in its detailed route (``eco_1``), so the run
 judged the routed database before it. Both modes, SS, TT and FF, extracted wires.
 
+The run ended ``SIGNOFF FAIL``. Every failed check failed only on a row of the pending list that
+was in place during the run and under which nothing failed any more (``fail pending/*: nothing
+fails under the pending row ...: remove the row``). Those rows are gone, so the open items below
+are what remains. Figures from the run, recorded in ``runs/signoff.csv``::
+
+    figures: synth_cells=39925 die_area_um2=20855 core_area_um2=19619 cell_area_um2=7142.8
+    wire_length_um=4.1571e+05 power_mw=92.109 period_ns=1 setup_slack_ns=0.004934
+    hold_slack_ns=0.001832 timed_endpoints=50479 exceptions=24 excepted_endpoints=23684
+
+Power is 92.1 mW at TT with the workload's activity and the macros at the specification's
+3 and 2.5 mW, so it is an estimate.
+
 Timing
 ------
 
@@ -54,5 +66,5 @@ Lock, design, bench (12 runs), coverage, mutants (3 survivors, as before), gate-
 the final netlist, equivalence and RTL-to-netlist comparison (68 of 30,157 points on random
 cycles), placement, macros, grid, routing, DRC (no marker outside the 18 rules that stock blocks
 break, on 45 of 221 windows), LVS (metal traced to the cells' pins; ASAP7 has no LVS deck),
-parasitics and corners. The own checks on ``final_1``: SLVT 2.83%, scan shift through 28 chains,
+parasitics, corners, clocks, sdc, constrained, exceptions, goals and the withdrawn-macro fault. The own checks on ``final_1``: SLVT 2.83%, scan shift through 28 chains,
 four-state reset simulation, and shift timing with ``scan_en`` free (on ``route_2``).

@@ -18,7 +18,7 @@ The RTL is frozen (`doc/specification.rst`, RTL freeze). The design is one flat 
 | Throughput | 64 bytes and one header a cycle | 64 bytes and 1 descriptor a cycle | bench `test=workload` |
 | Beat latency | 9 cycles at most | 8 cycles in every run | bench, all runs |
 | SLVT share | 32% of cells at most | 2.83% (1,395 of 49,325 cells) | `final_1`, `make check-slvt` |
-| Static IR drop | 3% per rail | 3.08% VDD, 3.18% VSS (estimate, typical-only macro power) | `signoff_1` |
+| Static IR drop | 3% per rail | 3.08% VDD, 3.18% VSS at 92.1 mW (estimate, macro power from the specification) | `signoff_1` |
 | DRC | no class beyond a stock block's | 0 judged markers, 0 router violations | `signoff_1`, `route_2` |
 | Static context read | one cycle with bank select | one cycle in RTL, met at SS | `signoff_1` |
 | Scan chains | at most 400 flops, one domain each | 28 chains, 9,338 flops, all shift through | `final_1`, `make check-scan-shift` |
