@@ -43,6 +43,33 @@ proc stripe_walk {members stripe_count} {
   return $order
 }
 
+# The flow buffers the inputs before the chains exist, and a scan_in port then has no load, so it
+# gets its buffer here: the master that buffer_ports gives the other inputs, inside the core at the
+# port, for detailed placement to legalize. Returns the buffered net.
+proc scan_in_buffer {block port index} {
+  set master [[ord::get_db] findMaster $::rxv_port_buffer]
+  if {$master eq "NULL"} {
+    utl::error FLW 960 "port buffer master $::rxv_port_buffer is not in the libraries"
+  }
+  set port_net [$port getNet]
+  if {$port_net eq "NULL"} {
+    set port_net [odb::dbNet_create $block [$port getName]]
+    $port connect $port_net
+  }
+  set inst [odb::dbInst_create $block $master "scan_in_${index}_buffer"]
+  set net [odb::dbNet_create $block "scan_in_${index}_buffered"]
+  [$inst findITerm A] connect $port_net
+  [$inst findITerm Y] connect $net
+  set pin [$port getBBox]
+  set core [$block getCoreArea]
+  set x [expr {max([$core xMin], min([$core xMax] - [$master getWidth], ([$pin xMin] + [$pin xMax]) / 2))}]
+  set y [expr {max([$core yMin], min([$core yMax] - [$master getHeight], ([$pin yMin] + [$pin yMax]) / 2))}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  return $net
+}
+set ::rxv_port_buffer BUFx2_ASAP7_75t_L
+
 # A chain never ends on a synchronizer's first stage.
 proc first_stage {name} {
   return [string match {*_sync.meta_q*} $name]
@@ -89,10 +116,14 @@ dict for {clock count} $plan {
       set order [linsert [lrange $order 0 end-1] 0 [lindex $order end]]
     }
 
-    # scan_in to the first flop
+    # scan_in to the first flop, through a port buffer
     set in_port [$block findBTerm "scan_in\[$index\]"]
     lassign [port_side_iterm_net $in_port] buffer buffer_out
-    set source_net [expr {$buffer ne "" ? [$buffer_out getNet] : [$in_port getNet]}]
+    if {$buffer ne ""} {
+      set source_net [$buffer_out getNet]
+    } else {
+      set source_net [scan_in_buffer $block $in_port $index]
+    }
     set previous $source_net
     foreach inst $order {
       [$inst findITerm SI] connect $previous
