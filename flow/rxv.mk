@@ -78,6 +78,10 @@ RXV_ECO_ORFS     = $(RXV_ORFS) FLOW_VARIANT=eco
 RXV_OPENROAD     = openroad -exit -no_init -no_splash -threads $(RXV_THREADS)
 # ps of setup margin at the ECO, for the difference between the flow's extraction and sign-off's
 RXV_ECO_SETUP_MARGIN := 5
+# percent of slew and capacitance margin for the ECO's repair_design
+RXV_ECO_SLEW_MARGIN := 10
+# detailed route tries of the ECO, each after a stop on pins without access points (DRT-1231)
+RXV_ECO_ROUTE_TRIES := 3
 
 .PHONY: eco eco-stage
 eco: route
@@ -92,6 +96,7 @@ $(RXV_ECO_RESULTS)/5_route.odb: $(RXV_RESULTS)/5_route.odb $(RXV_ROOT)/flow/stag
 	RXV_ODB=$(RXV_ECO_RESULTS)/5_4_eco_in.odb RXV_SPEF=$(RXV_ECO_RESULTS)/5_4_eco_in.spef \
 	  $(RXV_OPENROAD) $(RXV_ROOT)/flow/scripts/extract_spef.tcl > $(RXV_ECO_LOGS)/5_4_eco_extract.log 2>&1
 	RXV_ECO_SPEF=$(RXV_ECO_RESULTS)/5_4_eco_in.spef RXV_ECO_SETUP_MARGIN=$(RXV_ECO_SETUP_MARGIN) \
+	  RXV_ECO_SLEW_MARGIN=$(RXV_ECO_SLEW_MARGIN) RXV_ECO_ROUTE_TRIES=$(RXV_ECO_ROUTE_TRIES) \
 	  $(RXV_ECO_ORFS) run RUN_SCRIPT=$(RXV_ROOT)/flow/stages/eco_hold.tcl RUN_LOG_NAME_STEM=5_4_eco > /dev/null
 	@grep -E '^ECO|^\[ERROR' $(RXV_ECO_LOGS)/5_4_eco.log
 	@test -s $@

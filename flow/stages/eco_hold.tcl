@@ -40,6 +40,10 @@ set_dont_use $::env(DONT_USE_CELLS)
 # REPAIR
 remove_fillers
 global_route -start_incremental
+# Slew and capacitance first, on the extracted wires: the flow's own repair saw placement estimates,
+# and sign-off's slew limit binds at the slow corner. The margin keeps repaired pins clear of the
+# difference between this session's parasitics and sign-off's.
+repair_design -slew_margin $::env(RXV_ECO_SLEW_MARGIN) -cap_margin $::env(RXV_ECO_SLEW_MARGIN) -verbose
 # Setup first, with a small margin for the difference between this session's extraction and
 # sign-off's. Hold repair then keeps that setup slack.
 repair_timing -setup -setup_margin $::env(RXV_ECO_SETUP_MARGIN) -repair_tns 100 -verbose
@@ -67,10 +71,16 @@ check_placement -verbose
 # A net that meets a new buffer lost or gained pins, so its old wires are removed and it is
 # routed again. Nets of resized cells keep their pins, but the pin shapes can differ.
 set touched [dict create]
+set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set is_new [expr {![dict exists $before $name]}]
   if {!$is_new && [dict get $before $name] eq [$inst getMaster]} continue
+  lappend changed $inst
+}
+
+proc add_nets_of {touched_var inst} {
+  upvar 1 $touched_var touched
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
@@ -78,23 +88,83 @@ foreach inst [$block getInsts] {
     }
   }
 }
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+foreach inst $changed {
+  add_nets_of touched $inst
+}
+
+# NEIGHBOURS
+# The router works out pin access again for a cell whose neighbour changed, and a routed pin that
+# then has no access point stops it with DRT-1231 once it rips that pin's net up. The nets of the
+# cells that abut a new or resized cell in its row are routed again from the start, so that their
+# pins' access is chosen with the new neighbour in place.
+set rows [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ne "CORE"} continue
+  set box [$inst getBBox]
+  dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+}
+set reach [expr {round(0.5 * [$block getDbUnitsPerMicron])}]
+set neighbours 0
+foreach inst $changed {
+  set box [$inst getBBox]
+  if {![dict exists $rows [$box yMin]]} continue
+  foreach entry [dict get $rows [$box yMin]] {
+    lassign $entry x0 x1 other
+    if {$other eq $inst || $x1 < [$box xMin] - $reach || $x0 > [$box xMax] + $reach} continue
+    add_nets_of touched $other
+    incr neighbours
   }
 }
-puts "ECO: [llength $added] cells added, [dict size $touched] nets to route again"
+
+proc destroy_wires {touched} {
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+}
+destroy_wires $touched
+puts "ECO: [llength $added] cells added, [llength $changed] new or resized, $neighbours neighbours,\
+ [dict size $touched] nets to route again"
 # The new nets' guides can cross tiles that the routed wires already fill, and the detailed router
 # then finds its own way, so global congestion here is reported, not fatal.
 global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
 # DETAILED ROUTE
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/eco_maze.log \
-  -or_seed 1 -verbose 1
+# A pin that still has no access point (DRT-1231) names its instance; that instance's nets lose their
+# wires too and the router runs again, at most $::env(RXV_ECO_ROUTE_TRIES) times in all.
+set tries 0
+while 1 {
+  incr tries
+  utl::teeStringBegin
+  set failed [catch {
+    detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
+      -output_maze $::env(RESULTS_DIR)/eco_maze.log -or_seed 1 -verbose 1
+  } message]
+  set text [utl::teeStringEnd]
+  if {!$failed} break
+  set pins [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} $text]
+  if {[llength $pins] == 0 || $tries >= $::env(RXV_ECO_ROUTE_TRIES)} {
+    utl::error FLW 941 "ECO detailed route failed (try $tries): $message"
+  }
+  set retry [dict create]
+  foreach {line pin} $pins {
+    set inst_name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      utl::error FLW 942 "ECO: DRT-1231 names $inst_name, which the database does not hold"
+    }
+    add_nets_of retry $inst
+  }
+  destroy_wires $retry
+  puts "ECO: detailed route try $tries stopped on [expr {[llength $pins] / 2}] pins without access,\
+ [dict size $retry] of their nets to route again"
+}
 if {![design_is_routed]} {
   utl::error FLW 940 "ECO left unrouted nets"
 }
+puts "ECO: detailed route done in $tries tries"
 
 # FILL
 filler_placement $::env(FILL_CELLS)
