@@ -61,7 +61,13 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
+# A new cell that abuts a routed one can leave that cell's pin without an access point (DRT-1231
+# in eco_1 and eco_2, on the same flop beside a new hold buffer), so new cells keep one site free
+# on either side while they are legalized.
+set added_cells [get_cells [lmap inst $added { $inst getName }]]
+set_placement_padding -instances $added_cells -left 1 -right 1
 detailed_placement
+set_placement_padding -instances $added_cells -left 0 -right 0
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
