@@ -80,8 +80,11 @@ RXV_OPENROAD     = openroad -exit -no_init -no_splash -threads $(RXV_THREADS)
 RXV_ECO_SETUP_MARGIN := 5
 # percent of slew and capacitance margin for the ECO's repair_design
 RXV_ECO_SLEW_MARGIN := 10
-# detailed route tries of the ECO, each after a stop on pins without access points (DRT-1231)
-RXV_ECO_ROUTE_TRIES := 3
+# detailed route tries of the ECO, each after a stop on pins without access points (DRT-1231).
+# A try costs about 50 minutes. When the last one stops, the variant eco takes the routed database
+# unchanged and eco/eco_not_applied.txt says why, so that the finish and sign-off still run and
+# judge it; any other failure of the stage stops make.
+RXV_ECO_ROUTE_TRIES := 1
 
 .PHONY: eco eco-stage
 eco: route
@@ -91,13 +94,20 @@ eco-stage: $(RXV_ECO_RESULTS)/5_route.odb
 
 $(RXV_ECO_RESULTS)/5_route.odb: $(RXV_RESULTS)/5_route.odb $(RXV_ROOT)/flow/stages/eco_hold.tcl
 	mkdir -p $(RXV_ECO_RESULTS) $(RXV_ECO_LOGS)
+	rm -f $(RXV_ECO_RESULTS)/eco_not_applied.txt
 	cp $(RXV_RESULTS)/5_route.odb $(RXV_ECO_RESULTS)/5_4_eco_in.odb
 	cp $(RXV_RESULTS)/5_route.sdc $(RXV_ECO_RESULTS)/5_4_eco_in.sdc
 	RXV_ODB=$(RXV_ECO_RESULTS)/5_4_eco_in.odb RXV_SPEF=$(RXV_ECO_RESULTS)/5_4_eco_in.spef \
 	  $(RXV_OPENROAD) $(RXV_ROOT)/flow/scripts/extract_spef.tcl > $(RXV_ECO_LOGS)/5_4_eco_extract.log 2>&1
 	RXV_ECO_SPEF=$(RXV_ECO_RESULTS)/5_4_eco_in.spef RXV_ECO_SETUP_MARGIN=$(RXV_ECO_SETUP_MARGIN) \
 	  RXV_ECO_SLEW_MARGIN=$(RXV_ECO_SLEW_MARGIN) RXV_ECO_ROUTE_TRIES=$(RXV_ECO_ROUTE_TRIES) \
-	  $(RXV_ECO_ORFS) run RUN_SCRIPT=$(RXV_ROOT)/flow/stages/eco_hold.tcl RUN_LOG_NAME_STEM=5_4_eco > /dev/null
+	  $(RXV_ECO_ORFS) run RUN_SCRIPT=$(RXV_ROOT)/flow/stages/eco_hold.tcl RUN_LOG_NAME_STEM=5_4_eco > /dev/null \
+	|| { grep -q 'FLW-0941' $(RXV_ECO_LOGS)/5_4_eco.log || exit 1; \
+	     cp $(RXV_ECO_RESULTS)/5_4_eco_in.odb $(RXV_ECO_RESULTS)/5_route.odb; \
+	     cp $(RXV_ECO_RESULTS)/5_4_eco_in.sdc $(RXV_ECO_RESULTS)/5_route.sdc; \
+	     grep 'FLW-0941\|DRT-1231' $(RXV_ECO_LOGS)/5_4_eco.log > $(RXV_ECO_RESULTS)/eco_not_applied.txt; \
+	     echo "ECO NOT APPLIED: its detailed route stopped (eco/eco_not_applied.txt);" \
+	       "the variant eco carries the routed database unchanged"; }
 	@grep -E '^ECO|^\[ERROR' $(RXV_ECO_LOGS)/5_4_eco.log
 	@test -s $@
 
