@@ -44,7 +44,11 @@ puts $report "hold_wns [sta::worst_slack -min]"
 puts $report "hold_tns [sta::total_negative_slack -min]"
 puts $report "setup_violations [sta::endpoint_violation_count max]"
 puts $report "hold_violations [sta::endpoint_violation_count min]"
+puts $report "slew_violations [sta::max_slew_violation_count]"
+puts $report "capacitance_violations [sta::max_capacitance_violation_count]"
 close $report
+
+report_check_types -max_slew -max_capacitance -violators
 
 report_checks -path_delay max -group_path_count 1 -format end
 report_checks -path_delay max -fields {slew cap fanout} -digits 1
