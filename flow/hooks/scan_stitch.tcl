@@ -13,7 +13,7 @@ proc port_side_iterm_net {bterm} {
     set inst [$iterm getInst]
     if {[[$inst getMaster] getName] ne "" && [string match BUF* [[$inst getMaster] getName]]} {
       foreach other [$inst getITerms] {
-        if {$other ne $iterm && [$other isSignal] && [$other getNet] ne "NULL"} {
+        if {$other ne $iterm && [$other isOutputSignal] && [$other getNet] ne "NULL"} {
           return [list $inst $other]
         }
       }
@@ -47,26 +47,32 @@ proc stripe_walk {members stripe_count} {
 # gets its buffer here: the master that buffer_ports gives the other inputs, inside the core at the
 # port, for detailed placement to legalize. Returns the buffered net.
 proc scan_in_buffer {block port index} {
-  set master [[ord::get_db] findMaster $::rxv_port_buffer]
-  if {$master eq "NULL"} {
-    utl::error FLW 960 "port buffer master $::rxv_port_buffer is not in the libraries"
-  }
   set port_net [$port getNet]
   if {$port_net eq "NULL"} {
     set port_net [odb::dbNet_create $block [$port getName]]
     $port connect $port_net
   }
-  set inst [odb::dbInst_create $block $master "scan_in_${index}_buffer"]
   set net [odb::dbNet_create $block "scan_in_${index}_buffered"]
-  [$inst findITerm A] connect $port_net
-  [$inst findITerm Y] connect $net
+  port_buffer $block "scan_in_${index}_buffer" $port_net $net $port
+  return $net
+}
+
+# A port buffer from net_in to net_out, inside the core at the port.
+proc port_buffer {block name net_in net_out port} {
+  set master [[ord::get_db] findMaster $::rxv_port_buffer]
+  if {$master eq "NULL"} {
+    utl::error FLW 961 "port buffer master $::rxv_port_buffer is not in the libraries"
+  }
+  set inst [odb::dbInst_create $block $master $name]
+  [$inst findITerm A] connect $net_in
+  [$inst findITerm Y] connect $net_out
   set pin [$port getBBox]
   set core [$block getCoreArea]
   set x [expr {max([$core xMin], min([$core xMax] - [$master getWidth], ([$pin xMin] + [$pin xMax]) / 2))}]
   set y [expr {max([$core yMin], min([$core yMax] - [$master getHeight], ([$pin yMin] + [$pin yMax]) / 2))}]
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
-  return $net
+  return $inst
 }
 set ::rxv_port_buffer BUFx2_ASAP7_75t_L
 
@@ -147,9 +153,13 @@ dict for {clock count} $plan {
       $buffer_in disconnect
       $buffer_in connect $previous
     } else {
+      # No port buffer: the port gets its own, so that it never shares the last QN net with the
+      # functional logic that the flop also drives (signoff's port_buffers found nine such ports).
       set tie_net $out_net
       $out_port disconnect
-      $out_port connect $previous
+      set port_net [odb::dbNet_create $block "scan_out_${index}_port"]
+      $out_port connect $port_net
+      port_buffer $block "scan_out_${index}_buffer" $previous $port_net $out_port
     }
     if {$tie_net ne "NULL" && $tie_net ne $previous} {
       foreach iterm [$tie_net getITerms] {
