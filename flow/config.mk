@@ -80,6 +80,13 @@ export POST_CTS_TCL           = $(RXV_ROOT)/flow/hooks/post_cts.tcl
 # every hop. 10 ps covers the 4 to 6 ps that hold loses in flat timing at the chip and the change from
 # placement estimates to extracted wires.
 export HOLD_SLACK_MARGIN      = 10
+# Setup repair after the tree and at global route works to 20 ps. With no margin, route_3 missed
+# setup by 4.3 ps on three desc_data outputs once extracted (final_2, signoff_2).
+export SETUP_SLACK_MARGIN     = 20
+# Slew and capacitance repair works to 15% inside the limits. With no margin, six pins of route_3
+# stood at up to 359 ps against 320 once extracted (signoff_2).
+export SLEW_MARGIN            = 15
+export CAP_MARGIN             = 15
 
 # ROUTING
 export MIN_ROUTING_LAYER    = M2

@@ -5,7 +5,9 @@ FLOW_HOME ?= /opt/orfs/flow
 RXV_BUILD ?= build/flow
 RXV_WORK  := $(abspath $(RXV_ROOT)/$(RXV_BUILD))
 RXV_RESULTS := $(RXV_WORK)/results/asap7/rxv/base
-RXV_THREADS := 6
+# Pinned, since a run repeats exactly only at one thread count. 12 of the machine's 15 cores: one
+# build at a time, with room for the checks beside it.
+RXV_THREADS := 12
 
 # Yosys maps flops to DFFHQx4, which has no scan twin. The platform overwrites this list, so it goes on the command line.
 RXV_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
@@ -70,8 +72,8 @@ route: cts
 	$(RXV_ORFS) route
 
 # ECO
-# Hold repair on the routed database with extracted wires, written as the route result of the
-# variant eco, which the finishing stages then take.
+# Repair on the routed database with extracted wires, written as the route result of the variant
+# eco, which the finishing stages then take. A database that misses nothing passes unchanged.
 RXV_ECO_RESULTS := $(RXV_WORK)/results/asap7/rxv/eco
 RXV_ECO_LOGS    := $(RXV_WORK)/logs/asap7/rxv/eco
 RXV_ECO_ORFS     = $(RXV_ORFS) FLOW_VARIANT=eco
@@ -80,11 +82,9 @@ RXV_OPENROAD     = openroad -exit -no_init -no_splash -threads $(RXV_THREADS)
 RXV_ECO_SETUP_MARGIN := 5
 # percent of slew and capacitance margin for the ECO's repair_design
 RXV_ECO_SLEW_MARGIN := 10
-# detailed route tries of the ECO, each after a stop on pins without access points (DRT-1231).
-# A try costs about 50 minutes. When the last one stops, the variant eco takes the routed database
-# unchanged and eco/eco_not_applied.txt says why, so that the finish and sign-off still run and
-# judge it; any other failure of the stage stops make.
-RXV_ECO_ROUTE_TRIES := 1
+# When the ECO's global or detailed route stops (FLW-0941), the variant eco takes the routed
+# database unchanged and eco/eco_not_applied.txt says why, so that the finish and sign-off still run
+# and judge it; any other failure of the stage stops make.
 
 .PHONY: eco eco-stage
 eco: route
@@ -100,13 +100,13 @@ $(RXV_ECO_RESULTS)/5_route.odb: $(RXV_RESULTS)/5_route.odb $(RXV_ROOT)/flow/stag
 	RXV_ODB=$(RXV_ECO_RESULTS)/5_4_eco_in.odb RXV_SPEF=$(RXV_ECO_RESULTS)/5_4_eco_in.spef \
 	  $(RXV_OPENROAD) $(RXV_ROOT)/flow/scripts/extract_spef.tcl > $(RXV_ECO_LOGS)/5_4_eco_extract.log 2>&1
 	RXV_ECO_SPEF=$(RXV_ECO_RESULTS)/5_4_eco_in.spef RXV_ECO_SETUP_MARGIN=$(RXV_ECO_SETUP_MARGIN) \
-	  RXV_ECO_SLEW_MARGIN=$(RXV_ECO_SLEW_MARGIN) RXV_ECO_ROUTE_TRIES=$(RXV_ECO_ROUTE_TRIES) \
+	  RXV_ECO_SLEW_MARGIN=$(RXV_ECO_SLEW_MARGIN) \
 	  $(RXV_ECO_ORFS) run RUN_SCRIPT=$(RXV_ROOT)/flow/stages/eco_hold.tcl RUN_LOG_NAME_STEM=5_4_eco > /dev/null \
 	|| { grep -q 'FLW-0941' $(RXV_ECO_LOGS)/5_4_eco.log || exit 1; \
 	     cp $(RXV_ECO_RESULTS)/5_4_eco_in.odb $(RXV_ECO_RESULTS)/5_route.odb; \
 	     cp $(RXV_ECO_RESULTS)/5_4_eco_in.sdc $(RXV_ECO_RESULTS)/5_route.sdc; \
-	     grep 'FLW-0941\|DRT-1231' $(RXV_ECO_LOGS)/5_4_eco.log > $(RXV_ECO_RESULTS)/eco_not_applied.txt; \
-	     echo "ECO NOT APPLIED: its detailed route stopped (eco/eco_not_applied.txt);" \
+	     grep 'FLW-0941\|ERROR' $(RXV_ECO_LOGS)/5_4_eco.log > $(RXV_ECO_RESULTS)/eco_not_applied.txt; \
+	     echo "ECO NOT APPLIED: its routing stopped (eco/eco_not_applied.txt);" \
 	       "the variant eco carries the routed database unchanged"; }
 	@grep -E '^ECO|^\[ERROR' $(RXV_ECO_LOGS)/5_4_eco.log
 	@test -s $@

@@ -1,4 +1,5 @@
-# Post-route setup and hold repair on extracted wires, rerouting only the nets it touches.
+# Post-route repair of slew, setup and hold on extracted wires. A database that misses nothing is
+# written unchanged; one that misses something is repaired and every signal net is routed again.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_4_eco_in.odb 5_4_eco_in.sdc
 set_propagated_clock [all_clocks]
@@ -25,6 +26,23 @@ foreach corner $::env(CORNERS) {
 puts [format "ECO before: setup %.1f ps, hold %.1f ps, hold TNS %.1f ps" \
   [sta::worst_slack -max] [sta::worst_slack -min] [sta::total_negative_slack -min]]
 
+# NOTHING TO REPAIR
+# The flow repaired with its own margins at global route. Where the routed database meets setup, hold
+# and the slew and capacitance limits in this extracted view, the stage writes it unchanged: an ECO
+# then costs a whole detailed route and could only add margin.
+set misses [dict create \
+  setup [sta::endpoint_violation_count max] \
+  hold [sta::endpoint_violation_count min] \
+  slew [sta::max_slew_violation_count] \
+  capacitance [sta::max_capacitance_violation_count]]
+puts "ECO misses: $misses"
+if {[tcl::mathop::+ {*}[dict values $misses]] == 0} {
+  puts "ECO: nothing to repair, the routed database is written unchanged"
+  write_db $::env(RESULTS_DIR)/5_route.odb
+  write_sdc -no_timestamp $::env(RESULTS_DIR)/5_route.sdc
+  exit
+}
+
 # CELLS BEFORE REPAIR
 set before [dict create]
 foreach inst [$block getInsts] {
@@ -40,9 +58,9 @@ set_dont_use $::env(DONT_USE_CELLS)
 # REPAIR
 remove_fillers
 global_route -start_incremental
-# Slew and capacitance first, on the extracted wires: the flow's own repair saw placement estimates,
-# and sign-off's slew limit binds at the slow corner. The margin keeps repaired pins clear of the
-# difference between this session's parasitics and sign-off's.
+# Slew and capacitance first, on the extracted wires: the flow's own repair saw global-route
+# estimates, and sign-off's slew limit binds at the slow corner. The margin keeps repaired pins clear
+# of the difference between this session's parasitics and sign-off's.
 repair_design -slew_margin $::env(RXV_ECO_SLEW_MARGIN) -cap_margin $::env(RXV_ECO_SLEW_MARGIN) -verbose
 # Setup first, with a small margin for the difference between this session's extraction and
 # sign-off's. Hold repair then keeps that setup slack.
@@ -61,116 +79,64 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
-# A new cell that abuts a routed one can leave that cell's pin without an access point (DRT-1231
-# in eco_1 and eco_2, on the same flop beside a new hold buffer), so new cells keep one site free
-# on either side while they are legalized.
-set added_cells [get_cells [lmap inst $added { $inst getName }]]
-set_placement_padding -instances $added_cells -left 1 -right 1
-detailed_placement
-set_placement_padding -instances $added_cells -left 0 -right 0
+# New cells keep one site free on either side while they are legalized, so that no routed cell's
+# pins lose room to a new neighbour.
+if {[llength $added] > 0} {
+  set added_cells [get_cells [lmap inst $added { $inst getName }]]
+  set_placement_padding -instances $added_cells -left 1 -right 1
+  detailed_placement
+  set_placement_padding -instances $added_cells -left 0 -right 0
+}
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
 
-# TOUCHED NETS
-# A net that meets a new buffer lost or gained pins, so its old wires are removed and it is
-# routed again. Nets of resized cells keep their pins, but the pin shapes can differ.
-set touched [dict create]
-set changed {}
+set changed 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  set is_new [expr {![dict exists $before $name]}]
-  if {!$is_new && [dict get $before $name] eq [$inst getMaster]} continue
-  lappend changed $inst
-}
-
-proc add_nets_of {touched_var inst} {
-  upvar 1 $touched_var touched
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set touched [$net getName] $net
-    }
+  if {![dict exists $before $name] || [dict get $before $name] ne [$inst getMaster]} {
+    incr changed
   }
 }
-foreach inst $changed {
-  add_nets_of touched $inst
-}
-
-# NEIGHBOURS
-# The router works out pin access again for a cell whose neighbour changed, and a routed pin that
-# then has no access point stops it with DRT-1231 once it rips that pin's net up. The nets of the
-# cells that abut a new or resized cell in its row are routed again from the start, so that their
-# pins' access is chosen with the new neighbour in place.
-set rows [dict create]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getType] ne "CORE"} continue
-  set box [$inst getBBox]
-  dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
-}
-set reach [expr {round(0.5 * [$block getDbUnitsPerMicron])}]
-set neighbours 0
-foreach inst $changed {
-  set box [$inst getBBox]
-  if {![dict exists $rows [$box yMin]]} continue
-  foreach entry [dict get $rows [$box yMin]] {
-    lassign $entry x0 x1 other
-    if {$other eq $inst || $x1 < [$box xMin] - $reach || $x0 > [$box xMax] + $reach} continue
-    add_nets_of touched $other
-    incr neighbours
-  }
-}
-
-proc destroy_wires {touched} {
-  dict for {name net} $touched {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
-}
-destroy_wires $touched
-puts "ECO: [llength $added] cells added, [llength $changed] new or resized, $neighbours neighbours,\
- [dict size $touched] nets to route again"
-# The new nets' guides can cross tiles that the routed wires already fill, and the detailed router
-# then finds its own way, so global congestion here is reported, not fatal.
 global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
+# ROUTING AGAIN
+# An incremental detailed route on this block stopped in its second optimization pass with DRT-1231
+# (a pin without access point) four times out of four (eco_1 to eco_4), on flops whose nets had been
+# routed afresh and whose neighbours had not moved, and each try took as long as a whole detailed
+# route. So every signal net loses its wires, the global route is run again as in the route stage, and
+# the detailed router starts from nothing, as the route stage's does. Power and ground keep their
+# special wires.
+set destroyed 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr destroyed
+  }
+}
+puts "ECO: [llength $added] cells added, $changed new or resized, $destroyed nets routed again"
+if {[catch {
+  global_route -congestion_iterations 30 -congestion_report_iter_step 5 -verbose \
+    -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_full.rpt
+} message]} {
+  utl::error FLW 941 "ECO global route failed: $message"
+}
+
 # DETAILED ROUTE
-# A pin that still has no access point (DRT-1231) names its instance; that instance's nets lose their
-# wires too and the router runs again, at most $::env(RXV_ECO_ROUTE_TRIES) times in all.
-set tries 0
-while 1 {
-  incr tries
-  utl::teeStringBegin
-  set failed [catch {
-    detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
-      -output_maze $::env(RESULTS_DIR)/eco_maze.log -or_seed 1 -verbose 1
-  } message]
-  set text [utl::teeStringEnd]
-  if {!$failed} break
-  set pins [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} $text]
-  if {[llength $pins] == 0 || $tries >= $::env(RXV_ECO_ROUTE_TRIES)} {
-    utl::error FLW 941 "ECO detailed route failed (try $tries): $message"
-  }
-  set retry [dict create]
-  foreach {line pin} $pins {
-    set inst_name [string range $pin 0 [expr {[string last / $pin] - 1}]]
-    set inst [$block findInst $inst_name]
-    if {$inst eq "NULL"} {
-      utl::error FLW 942 "ECO: DRT-1231 names $inst_name, which the database does not hold"
-    }
-    add_nets_of retry $inst
-  }
-  destroy_wires $retry
-  puts "ECO: detailed route try $tries stopped on [expr {[llength $pins] / 2}] pins without access,\
- [dict size $retry] of their nets to route again"
+# The route stage's arguments (ORFS detail_route.tcl), with the seed pinned.
+if {[catch {
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
+    -output_maze $::env(RESULTS_DIR)/eco_maze.log -or_seed 1 -verbose 1 -drc_report_iter_step 5
+} message]} {
+  utl::error FLW 941 "ECO detailed route failed: $message"
 }
 if {![design_is_routed]} {
   utl::error FLW 940 "ECO left unrouted nets"
 }
-puts "ECO: detailed route done in $tries tries"
+puts "ECO: detailed route done"
 
 # FILL
 filler_placement $::env(FILL_CELLS)
