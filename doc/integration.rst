@@ -32,7 +32,8 @@ The static drop is analysed with feed points on the M9 straps under 16 um
 bump pads at a 40 um pitch for each rail. That bump map is an assumption
 about the chip, and a different map changes the block's drop. We assume the
 pads below, in block coordinates. The M9 straps run north to south at a
-20 um pitch for each rail, so every pad covers one strap of its own net.
+10 um pitch for each rail, so every VDD pad covers one strap of its own net
+and every VSS pad two (140 VDD and 216 VSS feed points).
 
 .. list-table::
    :header-rows: 1

@@ -86,6 +86,99 @@ area with taps over the core. ``place_1.png`` is written by
      - 147 after two passes
      - 138 hold buffers; stopped with DRT-1231
 
+   * - ``eco_2``
+     - ECO detailed route, stopped
+     - +5.4 before
+     -
+     - +1.8 before
+     - allowed
+     - 206 after two passes
+     - 3 slew and 362 hold buffers; DRT-1231
+   * - ``eco_3``
+     - ECO detailed route, stopped
+     - +5.4 before
+     -
+     - +1.8 before
+     - allowed
+     - 171 after two passes
+     - as ``eco_2``, new cells padded; DRT-1231
+   * - ``route_3``
+     - detailed route
+     - -4.3
+     - -6.7
+     - +6.0 (SS)
+     - 0
+     - 0
+     - 5,072 + 424 hold buffers, 49,270 cells at global route
+   * - ``eco_4``
+     - ECO detailed route, stopped
+     - -5.7 before
+     -
+     - 0.0 before
+     - allowed
+     - 3,207 after one pass
+     - 6 slew, 3 setup and 336 hold buffers; DRT-1231
+   * - ``final_2``
+     - fill, GDS
+     - -4.3
+     - -6.7
+     - +6.0 (SS)
+     - 0
+     - see ``signoff_2``
+     - ``route_3`` filled, without the ECO
+   * - ``signoff_2``
+     - whole sign-off run
+     - -4.3
+     - -6.7
+     - 0.0 (FF), +6.0 (SS)
+     - 0
+     - 0 judged
+     - SIGNOFF FAIL; drop 2.20%, 92.0 mW
+   * - ``ir_grid_1``
+     - power grid trial
+     -
+     -
+     -
+     -
+     -
+     - drop 2.20% VDD, 1.85% VSS
+
+``route_3``, ``eco_4`` and ``final_2`` are one ``make signoff`` from a clean clone of the
+repository with an empty build folder (6 threads, started on ``f7ed092``). The clone was brought
+forward before each stage that a later commit touched, and only by commits that change no input of
+an earlier stage: ``ac68e05`` and ``2ca311a`` (the ECO stage and its make rule) before the ECO,
+``667a445`` (the timing report) before ``final-timing``, ``3dd40b3`` (the pending list) before the
+sign-off run ``signoff_2``, and ``c10e819`` (one more pending row) before ``make signoff``'s own
+sign-off step, whose result was lost with the machine before it was read. Synthesis to detailed route took 2 hours 20 minutes, the detailed route 88 minutes
+with 0 violations. Its slack is from ``make final-timing`` (OpenRCX, one corner a session): func at
+SS -4.3 ps setup on ``desc_data[46]`` (3 outputs, -6.7 ps in all) and +6.0 ps hold; shift at SS
++806.8 ps and +24.7 ps. ``eco_4`` found those 3 setup misses (-5.7 ps in its own view) and 5 slew
+nets, and brought setup to +6.2 ps with 3 buffers and a Vt swap, then added 336 hold buffers for the
+10 ps margin. Its detailed route stopped in the second optimization pass with DRT-1231 on
+``u_stream_delay.g_stage[6].data_reg[155]/SI``, so ``make`` carried the routed database into the
+variant ``eco`` unchanged (``eco/eco_not_applied.txt``) and finished it as ``final_2``.
+
+``eco_2`` and ``eco_3`` are the ECO stage on ``route_2`` again (``make eco-stage``, 6 threads).
+``eco_2`` added ``repair_design`` (3 slew violations, 3 buffers) and routed afresh the nets of the
+cells that abut a new one (823 cells, 2,480 nets); ``eco_3`` also kept one site free on either side
+of each new cell while it was legalized (764 neighbours, 2,365 nets). Both stopped in the second
+optimization pass of the detailed route with DRT-1231 on the pin that stopped ``eco_1``,
+``u_stream_delay.g_stage[6].data_reg[64]/D``, whose nets had been routed afresh, so neither the
+neighbour nor its wires were the cause. The first two passes took about 22 minutes each at 6
+threads, as long as in the full route. ``eco_2`` was stopped during its second try. ``eco_3``'s
+second try, with that flop's five nets also routed afresh, stopped in the same pass with DRT-1231 on
+two other flops' D pins (``u_stream_delay.g_stage[3].data_reg[114]`` and
+``g_stage[4].data_reg[178]``), so a retry moves the stop rather than ending it; it was stopped there.
+The cause inside the router's incremental pin access was not found.
+
+``ir_grid_1`` is a trial of the power grid, not a build: ``final_1``'s database with its VDD and
+VSS wires removed and ``pdngen`` run again with M8 and M9 straps every 10 um for each rail in
+place of 20, feed points from ``flow/scripts/bump_sources.tcl`` on it, and
+``signoff run --only ir`` (own ``--out``). The same check on ``final_1`` read 3.08% (VDD, at
+``u_hot_b3``) and 3.18% (VSS, at ``u_hot_b2``); the trial read 2.20% and 1.85%, 15.4 mV at most.
+``flow/hooks/pdn.tcl`` took that grid. The trial's database was not routed again, so its vias
+between the straps and the signal wires were not checked for spacing.
+
 ``route_2`` and ``final_1`` are one build from an empty folder (``build/flow``, variant ``base``),
 timed from OpenRCX extraction one corner a session, and by ``signoff`` in ``signoff_1``. ``eco_1``
 is the ECO stage on ``route_2``. Its detailed route stopped in the third pass with DRT-1231 (two
@@ -98,4 +191,4 @@ one OpenRCX extraction in the flow's own session with both corners loaded,
 not from ``signoff``. ``route_1.png`` is the routed layout.
 
 The records: :doc:`synth_1`, :doc:`place_1`, :doc:`cts_1`, :doc:`cts_skew`,
-:doc:`cts_scan_order`, :doc:`route_2`, :doc:`signoff_1`.
+:doc:`cts_scan_order`, :doc:`route_2`, :doc:`signoff_1`, :doc:`signoff_2`.
