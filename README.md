@@ -2,9 +2,9 @@
 
 Kabosu-RXV (`rxv`, top module `rxv_top`) is the RoCEv2 reliable-connection receive validator of one port of a 400 GbE RDMA NIC. It checks every packet of a 512-bit, two-segment stream for ICRC, PSN, opcode order, R_Key, rights and bounds against a 512-entry queue-pair context held in four `fakeram_256x64` and four `fakeregfile_128x64` macros, passes each beat on with a verdict, and queues a descriptor for the transport engine. A 576-bit host-fabric bus is piped through on its own clock. It is implemented flat in ASAP7 at 1.0 GHz with OpenROAD-flow-scripts.
 
-<img src="runs/final_1.png" width="300" alt="rxv after routing and fill: static-context macros along the north edge, hot-state macros along the south edge">
+<img src="runs/final_2.png" width="300" alt="rxv after routing and fill: static-context macros along the north edge, hot-state macros along the south edge">
 
-The design is **not signed off**. The whole `signoff` run `signoff_1` judged the routed database of the flow before its ECO stage: setup and hold are met in both modes at SS, TT and FF, and DRC, LVS, equivalence, gate-level simulation, coverage and mutants pass. It is open on static IR drop (3.08% VDD, 3.18% VSS against 3%), four slew pins at SS and 17 unbuffered `scan_in` ports. The ECO stage (`flow/stages/eco_hold.tcl`), which adds setup and hold margin, stopped in its detailed route with DRT-1231 on two pins of untouched nets, so `make signoff`, whose final database is the ECO's, does not reach GDS yet. The open items are in `signoff/pending`.
+The design is **not signed off**. `make signoff` builds it from a clean checkout to GDS, and the whole `signoff` run on that GDS, `signoff_2`, ended SIGNOFF FAIL: setup at SS misses by 4.3 ps on three `desc_data` outputs in func, six pins break the slew limit at SS (worst 359.2 ps against 320), and nine `scan_out` ports meet functional logic with no buffer. Hold is met in both modes at SS, TT and FF, and IR drop, DRC, LVS, equivalence, gate-level simulation, coverage and mutants pass. That build's ECO stage, which was to repair the setup and slew misses, stopped in its incremental detailed route with DRT-1231, so `make` finished the routed database without it. Since then the flow repairs with setup, slew and capacitance margins, the stitcher buffers `scan_out` ports, and the ECO stage passes a database that misses nothing and routes every net again after a repair; no build has run with these yet. The open items are in `signoff/pending`.
 
 The RTL is frozen (`doc/specification.rst`, RTL freeze). The design is one flat level, so `signoff`'s timing is already flat timing.
 
@@ -12,25 +12,25 @@ The RTL is frozen (`doc/specification.rst`, RTL freeze). The design is one flat 
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock | 1.0 GHz at SS, 0.63 V, 100 C | setup WNS +4.9 ps func SS, +809.8 ps shift SS, TNS 0 | `signoff_1` |
-| Hold at SS and FF, func and shift | no violation | +5.2 ps SS, +1.8 ps FF, both modes | `signoff_1` |
-| Shift hold with `scan_en` free | no violation | +5.2 ps SS, +1.8 ps FF, 9,338 scan flops clocked | `route_2`, `make check-shift-hold` |
+| Core clock | 1.0 GHz at SS, 0.63 V, 100 C | setup WNS -4.3 ps func SS (3 `desc_data` outputs, TNS -6.7 ps), +806.8 ps shift SS | `signoff_2` |
+| Hold at SS and FF, func and shift | no violation | +6.0 ps SS, 0.0 ps FF, both modes | `signoff_2` |
+| Shift hold with `scan_en` free | no violation | +6.0 ps SS, 0.0 ps FF, 9,338 scan flops clocked | `final_2`, `make check-shift-hold` |
 | Throughput | 64 bytes and one header a cycle | 64 bytes and 1 descriptor a cycle | bench `test=workload` |
 | Beat latency | 9 cycles at most | 8 cycles in every run | bench, all runs |
-| SLVT share | 32% of cells at most | 2.83% (1,395 of 49,325 cells) | `final_1`, `make check-slvt` |
-| Static IR drop | 3% per rail | 3.08% VDD, 3.18% VSS at 92.1 mW (estimate, macro power from the specification) | `signoff_1` |
-| DRC | no class beyond a stock block's | 0 judged markers, 0 router violations | `signoff_1`, `route_2` |
-| Static context read | one cycle with bank select | one cycle in RTL, met at SS | `signoff_1` |
-| Scan chains | at most 400 flops, one domain each | 28 chains, 9,338 flops, all shift through | `final_1`, `make check-scan-shift` |
+| SLVT share | 32% of cells at most | 2.87% (1,415 of 49,270 cells) | `final_2`, `make check-slvt` |
+| Static IR drop | 3% per rail | 2.20% VDD, 1.85% VSS at 92.0 mW (estimate, macro power from the specification) | `signoff_2` |
+| DRC | no class beyond a stock block's | 0 judged markers, 0 router violations | `signoff_2`, `route_3` |
+| Static context read | one cycle with bank select | one cycle in RTL | `signoff_2` |
+| Scan chains | at most 400 flops, one domain each | 28 chains, 9,338 flops, all shift through | `final_2`, `make check-scan-shift` |
 | Withdrawn 256x128 macro | none, synthesis stops on it | none, the guard stops on a planted one | `make flow-withdrawn-selftest` |
-| Size | about 50,000 instances | 39,933 cells synthesized, 49,325 cells routed (117,920 instances with fill and taps) | `route_2` |
-| Outline | H = 1.25 W at 52% | die 129.60 x 160.92 um (20,855 um2), core 125.28 x 156.60 um | `route_2` |
+| Size | about 50,000 instances | 39,925 cells synthesized, 49,270 cells routed | `route_3` |
+| Outline | H = 1.25 W at 52% | die 129.60 x 160.92 um (20,855 um2), core 125.28 x 156.60 um | `route_3` |
 
-Runs are recorded in `runs/runs.rst`, and `runs/signoff.csv` holds the run's figures. Timing and power figures rest on the macros' typical-only Liberty, with a 10% derate on their delays, so they are estimates.
+Runs are recorded in `runs/runs.rst`, and `runs/signoff.csv` holds the figures of the last recorded run. Timing and power figures rest on the macros' typical-only Liberty, with a 10% derate on their delays, so they are estimates.
 
 ## Tools
 
-The project needs the installed `signoff` command, which is its sign-off, and OpenROAD-flow-scripts with the ASAP7 platform, OpenROAD, Yosys (with `read_slang`), Verilator, Icarus Verilog and Tcl. `make model` also needs `rumur` from Debian's packages. The layout picture needs OpenROAD's GUI, which runs offscreen.
+The project needs the installed `signoff` command, which is its sign-off, and OpenROAD-flow-scripts with the ASAP7 platform, OpenROAD, Yosys (with `read_slang`), Verilator, Icarus Verilog and Tcl. `make model` also needs `rumur` from Debian's packages (its results are in `doc/models.rst`). The layout picture needs OpenROAD's GUI, which runs offscreen.
 
 ## Use
 
