@@ -134,6 +134,38 @@ area with taps over the core. ``place_1.png`` is written by
      - 0
      - 0 judged
      - SIGNOFF FAIL; drop 2.20%, 92.0 mW
+   * - ``route_4``
+     - detailed route
+     - +20.8 (ECO's view)
+     - 0
+     - -3.3 (1 endpoint)
+     - 0
+     - 0
+     - 5,043 + 552 hold buffers; +27.1 setup at global route
+   * - ``eco_5``
+     - ECO, every net routed again
+     - +24.2
+     - 0
+     - +3.6 (FF), +12.8 (SS)
+     - 0
+     - 0
+     - 2 slew and 453 hold buffers, 49,885 cells
+   * - ``final_3``
+     - fill, GDS
+     - +24.2
+     - 0
+     - +3.6 (FF), +12.8 (SS)
+     - 0
+     - 0 judged
+     - 7,184 um2 of cells, 57.3%
+   * - ``signoff_3``
+     - whole sign-off run
+     - +24.2
+     - 0
+     - +3.6 (FF), +12.8 (SS)
+     - 0
+     - 0 judged
+     - SIGNOFF PASS; drop 2.20%, 92.1 mW
    * - ``ir_grid_1``
      - power grid trial
      -
@@ -142,6 +174,22 @@ area with taps over the core. ``place_1.png`` is written by
      -
      -
      - drop 2.20% VDD, 1.85% VSS
+
+``route_4``, ``eco_5``, ``final_3`` and ``signoff_3`` are one ``make signoff`` from a clean clone
+of ``615bce9`` with an empty build folder (12 threads), the first with repair margins (setup 20 ps,
+slew and capacitance 15%), buffered ``scan_out`` ports and the ECO that routes every net again. The
+clone was brought forward once, before the sign-off step, by ``084f1d8``, which changes only
+``signoff/pending``. Synthesis to detailed route took about an hour: 0 overflow at global route,
+where repair met setup with +27.1 ps and hold with +10.0 ps; the detailed route took 22 minutes with
+0 violations. The ECO stage read +20.8 ps of setup and one hold miss of -3.3 ps (its log does not
+name the endpoint), so it repaired: 2 slew buffers, 453 hold buffers for the 10 ps margin, then a
+whole global route (0 overflow) and a detailed route from no wires, 20.5 minutes, 0 violations.
+``make final-timing`` (OpenRCX, one corner a session) read func SS +24.2 ps setup and +12.8 ps hold,
+func FF +3.6 ps hold, shift SS +807.6 and +22.8 ps, shift FF +4.8 ps hold, with no slew or
+capacitance violation. The project's checks passed (SLVT 2.91%, 1,453 of 49,885 cells; 28 chains
+and 9,338 flops shifted; no unknown control output in 738 samples; shift hold at SS and FF), and
+``make signoff`` ended ``signoff: 6 passed, 0 failed``. ``final_3.png`` is the layout of
+``eco/6_final.odb``. The record is :doc:`signoff_3`.
 
 ``route_3``, ``eco_4`` and ``final_2`` are one ``make signoff`` from a clean clone of the
 repository with an empty build folder (6 threads, started on ``f7ed092``). The clone was brought
@@ -191,4 +239,4 @@ one OpenRCX extraction in the flow's own session with both corners loaded,
 not from ``signoff``. ``route_1.png`` is the routed layout.
 
 The records: :doc:`synth_1`, :doc:`place_1`, :doc:`cts_1`, :doc:`cts_skew`,
-:doc:`cts_scan_order`, :doc:`route_2`, :doc:`signoff_1`, :doc:`signoff_2`.
+:doc:`cts_scan_order`, :doc:`route_2`, :doc:`signoff_1`, :doc:`signoff_2`, :doc:`signoff_3`.

@@ -2,9 +2,9 @@
 
 Kabosu-RXV (`rxv`, top module `rxv_top`) is the RoCEv2 reliable-connection receive validator of one port of a 400 GbE RDMA NIC. It checks every packet of a 512-bit, two-segment stream for ICRC, PSN, opcode order, R_Key, rights and bounds against a 512-entry queue-pair context held in four `fakeram_256x64` and four `fakeregfile_128x64` macros, passes each beat on with a verdict, and queues a descriptor for the transport engine. A 576-bit host-fabric bus is piped through on its own clock. It is implemented flat in ASAP7 at 1.0 GHz with OpenROAD-flow-scripts.
 
-<img src="runs/final_2.png" width="300" alt="rxv after routing and fill: static-context macros along the north edge, hot-state macros along the south edge">
+<img src="runs/final_3.png" width="300" alt="rxv after routing and fill: static-context macros along the north edge, hot-state macros along the south edge">
 
-The design is **not signed off**. `make signoff` builds it from a clean checkout to GDS, and the whole `signoff` run on that GDS, `signoff_2`, ended SIGNOFF FAIL: setup at SS misses by 4.3 ps on three `desc_data` outputs in func, six pins break the slew limit at SS (worst 359.2 ps against 320), and nine `scan_out` ports meet functional logic with no buffer. Hold is met in both modes at SS, TT and FF, and IR drop, DRC, LVS, equivalence, gate-level simulation, coverage and mutants pass. That build's ECO stage, which was to repair the setup and slew misses, stopped in its incremental detailed route with DRT-1231, so `make` finished the routed database without it. Since then the flow repairs with setup, slew and capacitance margins, the stitcher buffers `scan_out` ports, and the ECO stage passes a database that misses nothing and routes every net again after a repair; no build has run with these yet. The open items are in `signoff/pending`.
+The design passes sign-off in its first full pass: `make signoff` built it from a clean checkout to GDS, and its whole `signoff` run on that GDS, `signoff_3`, ended `SIGNOFF PASS rxv: 30 passed` (frozen, antenna, rebuilt and levels not applicable), with setup, hold, slew and capacitance met in func and shift at SS, TT and FF, IR drop, DRC, LVS, equivalence, gate-level simulation, coverage and mutants passing, and the project's own checks passing. `signoff/pending` is empty. The figures rest on the macros' typical-only timing views and on the specification's macro power, so they are estimates; the notes of that run (in `runs/signoff_3.rst`) say what the tool left out.
 
 The RTL is frozen (`doc/specification.rst`, RTL freeze). The design is one flat level, so `signoff`'s timing is already flat timing.
 
@@ -12,21 +12,22 @@ The RTL is frozen (`doc/specification.rst`, RTL freeze). The design is one flat 
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock | 1.0 GHz at SS, 0.63 V, 100 C | setup WNS -4.3 ps func SS (3 `desc_data` outputs, TNS -6.7 ps), +806.8 ps shift SS | `signoff_2` |
-| Hold at SS and FF, func and shift | no violation | +6.0 ps SS, 0.0 ps FF, both modes | `signoff_2` |
-| Shift hold with `scan_en` free | no violation | +6.0 ps SS, 0.0 ps FF, 9,338 scan flops clocked | `final_2`, `make check-shift-hold` |
+| Core clock | 1.0 GHz at SS, 0.63 V, 100 C | setup WNS +24.2 ps func SS, +807.6 ps shift SS, TNS 0 in both modes and every corner | `signoff_3` |
+| Hold at SS and FF, func and shift | no violation | +12.8 ps SS, +3.6 ps FF, both modes | `signoff_3` |
+| Shift hold with `scan_en` free | no violation | met at SS and FF, 9,338 scan flops clocked | `final_3`, `make check-shift-hold` |
+| Slew and capacitance | Liberty's and the SDC's limits | 0 pins over; worst slew 269.8 ps of 320 at SS | `signoff_3` |
 | Throughput | 64 bytes and one header a cycle | 64 bytes and 1 descriptor a cycle | bench `test=workload` |
 | Beat latency | 9 cycles at most | 8 cycles in every run | bench, all runs |
-| SLVT share | 32% of cells at most | 2.87% (1,415 of 49,270 cells) | `final_2`, `make check-slvt` |
-| Static IR drop | 3% per rail | 2.20% VDD, 1.85% VSS at 92.0 mW (estimate, macro power from the specification) | `signoff_2` |
-| DRC | no class beyond a stock block's | 0 judged markers, 0 router violations | `signoff_2`, `route_3` |
-| Static context read | one cycle with bank select | one cycle in RTL | `signoff_2` |
-| Scan chains | at most 400 flops, one domain each | 28 chains, 9,338 flops, all shift through | `final_2`, `make check-scan-shift` |
+| SLVT share | 32% of cells at most | 2.91% (1,453 of 49,885 cells) | `final_3`, `make check-slvt` |
+| Static IR drop | 3% per rail | 2.20% VDD, 1.85% VSS at 92.1 mW (estimate, macro power from the specification) | `signoff_3` |
+| DRC | no class beyond a stock block's | 0 judged markers, 0 router violations | `signoff_3`, `eco_5` |
+| Static context read | one cycle with bank select | one cycle in RTL, met at SS | `signoff_3` |
+| Scan chains | at most 400 flops, one domain each | 28 chains, 9,338 flops, all shift through | `final_3`, `make check-scan-shift` |
 | Withdrawn 256x128 macro | none, synthesis stops on it | none, the guard stops on a planted one | `make flow-withdrawn-selftest` |
-| Size | about 50,000 instances | 39,925 cells synthesized, 49,270 cells routed | `route_3` |
-| Outline | H = 1.25 W at 52% | die 129.60 x 160.92 um (20,855 um2), core 125.28 x 156.60 um | `route_3` |
+| Size | about 50,000 instances | 39,925 cells synthesized, 49,885 cells placed and routed | `signoff_3` |
+| Outline | H = 1.25 W at 52% | die 129.60 x 160.92 um (20,855 um2), core 125.28 x 156.60 um | `signoff_3` |
 
-Runs are recorded in `runs/runs.rst`, and `runs/signoff.csv` holds the figures of the last recorded run. Timing and power figures rest on the macros' typical-only Liberty, with a 10% derate on their delays, so they are estimates.
+Runs are recorded in `runs/runs.rst`, and `runs/signoff.csv` holds the figures that `signoff run --record` wrote on the GDS of `signoff_3`. Timing and power figures rest on the macros' typical-only Liberty, with a 10% derate on their delays, so they are estimates.
 
 ## Tools
 
@@ -45,7 +46,7 @@ It runs `signoff run signoff/rxv.toml --only lock,design,bench,coverage,mutants`
 | `make bench` | the 12 bench runs on the RTL in Verilator |
 | `make model` | both Murphi models (outside CI) |
 | `make synth`, `floorplan`, `place`, `cts`, `route` | flow stages, each saving its database under `build/flow` |
-| `make eco`, `finish` | post-route repair on extracted wires, then fill, final report and GDS, as the flow variant `eco` |
+| `make eco`, `finish` | post-route repair on extracted wires (skipped when nothing misses; after a repair every net is routed again), then fill, final report and GDS, as the flow variant `eco` |
 | `make checks` | scan shift simulation, shift timing with `scan_en` free, four-state reset simulation, SLVT share |
 | `make handoff` | GDS, LEF, Liberty for SS and FF, netlists, SPEF, SDC per mode and the pin order in `build/handoff` |
 | `make power-sources` | the feed points under the assumed bump pads, `signoff/rxv.power.toml` |
