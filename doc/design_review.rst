@@ -24,7 +24,8 @@ First review
      - serious
      - ``ctx_ready`` comes from the holding register's empty flop, and the
        bank rule is applied to the held load.
-     - Sign-off timing of ``ctx_*`` in func at SS (run ``signoff_1``). Bench
+     - Sign-off timing of ``ctx_*`` in func at SS (runs ``signoff_1`` and
+       ``signoff_3``). Bench
        run ``test=loads`` offers loads back to back.
    * - R2
      - Loads and commits shared a count-limited forwarding table. Loads on
@@ -91,9 +92,10 @@ First review
      - minor
      - The flow's shift constraints leave ``scan_en`` free. Only sign-off's
        shift mode holds it at 1.
-     - Sign-off hold in shift at FF (run ``signoff_1``), ``make
-       check-shift-hold`` with ``scan_en`` free on ``route_2``, and the scan
-       shift simulation through every chain on ``final_1``.
+     - Sign-off hold in shift at FF (runs ``signoff_1`` and ``signoff_3``),
+       ``make check-shift-hold`` with ``scan_en`` free on ``route_2`` and
+       ``final_3``, and the scan shift simulation through every chain on
+       ``final_1`` and ``final_3``.
    * - R10
      - ``DESC_DEPTH`` moves the count by about 3,000 cells against an
        estimate spread of 10,000, and the estimate left out taps, hold
@@ -104,7 +106,7 @@ First review
        is still off.
      - Cell and instance counts at first synthesis and after placement
        (runs ``synth_1``, ``place_1``), and through routing (``route_2``,
-       ``final_1``).
+       ``final_1``, ``signoff_3``).
 
 Second review
 -------------
