@@ -77,3 +77,10 @@ scan shift through 28 chains and 9,338 flops, four-state reset simulation (no un
 output in 738 samples), shift timing with ``scan_en`` free at SS and FF, the floorplan and scan
 check, the withdrawn-macro guard, and the hand-off view check (11 files, die 129.600 by 160.920 um,
 2,668 ports).
+
+Record
+------
+
+``signoff run signoff/rxv.toml -j 8 --record --out build/signoff/rxv.record`` on the same GDS, after
+``make signoff``, wrote ``runs/signoff.csv`` (16 figures) and ended ``SIGNOFF PASS rxv: 29 passed;
+not applicable: frozen, antenna, rebuilt, levels, record``, with the same figures as the run above.
