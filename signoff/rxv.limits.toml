@@ -110,3 +110,9 @@ min = 1
 [[goal]]
 figure = "bench_max_latency_cycles"
 max = 9
+
+# OUTLINE, FIXED AT RTL FREEZE
+# Die 129.60 x 160.92 um (20,855.2 um2), from the synthesized area at 52% utilization and H = 1.25 W.
+[[goal]]
+figure = "die_area_um2"
+max = 20856
