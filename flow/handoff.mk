@@ -80,35 +80,65 @@ $(HANDOFF_OUT)/rxv_top_pins.txt: flow/pins/rxv_pins.txt
 	cp $< $@
 
 # MANIFEST
-handoff_corner = $(shell sed -n 's/^ *nom_$(2) *: *\([^;]*\);.*/\1/p' $(1))
+# Rewritten on every call, so that it names the run, checkout and tools of the latest one. Name the
+# run on the command line (make signoff HANDOFF_RUN=final_4), which reaches this sub-make too.
+HANDOFF_RUN ?= unnamed
 
-$(HANDOFF_OUT)/MANIFEST: $(addprefix $(HANDOFF_OUT)/,$(HANDOFF_VIEWS))
-	@{ \
+handoff_corner = $(shell sed -n 's/^ *nom_$(2) *: *\([^;]*\);.*/\1/p' $(1))
+handoff_source.rxv_top.gds = $(HANDOFF_GDS)
+handoff_source.rxv_top.lef = $(HANDOFF_ODB), abstract with occupied layers blocked
+handoff_source.rxv_top.v = $(HANDOFF_ODB), without fill, tap and decap cells
+handoff_source.rxv_top_pg.v = $(HANDOFF_ODB), without fill, tap and decap cells, with supply pins
+handoff_source.rxv_top.spef = $(HANDOFF_ODB), $(HANDOFF_PARASITICS) parasitics, the one ASAP7 RC set
+handoff_source.rxv_top_ss.lib = $(HANDOFF_ODB) and rxv_top.spef, func mode without input drivers, \
+  SS $(call handoff_corner,$(HANDOFF_OUT)/rxv_top_ss.lib,voltage) V $(call handoff_corner,$(HANDOFF_OUT)/rxv_top_ss.lib,temperature) C
+handoff_source.rxv_top_ff.lib = $(HANDOFF_ODB) and rxv_top.spef, func mode without input drivers, \
+  FF $(call handoff_corner,$(HANDOFF_OUT)/rxv_top_ff.lib,voltage) V $(call handoff_corner,$(HANDOFF_OUT)/rxv_top_ff.lib,temperature) C
+handoff_source.rxv_top_func.sdc = $(HANDOFF_ODB) and rxv_top.spef, func mode, reference pins chosen at SS
+handoff_source.rxv_top_shift.sdc = $(HANDOFF_ODB) and rxv_top.spef, shift mode with scan_en and scan_mode at 1, \
+  reference pins chosen at SS
+handoff_source.rxv_top_pins.txt = flow/pins/rxv_pins.txt
+
+.PHONY: handoff-revision
+handoff-revision:
+
+$(HANDOFF_OUT)/MANIFEST: $(addprefix $(HANDOFF_OUT)/,$(HANDOFF_VIEWS)) handoff-revision
+	@commit=$$(git rev-parse HEAD) && status=$$(git status --porcelain) \
+	  && openroad_version=$$(openroad -version 2>&1) && yosys_version=$$(yosys -V 2>&1) \
+	  && klayout_version=$$(klayout -v 2>&1) && signoff_version=$$(signoff --version 2>&1) \
+	  || { echo "FAIL handoff the commit or a tool version could not be read for the MANIFEST"; exit 1; }; \
+	if [ -z "$$status" ]; then tree=clean; else tree="dirty, $$(printf '%s\n' "$$status" | wc -l) paths changed or untracked"; fi; \
+	{ \
 	  printf '%-18s %s\n' \
-	    rxv_top.gds "$(HANDOFF_GDS)" \
-	    rxv_top.lef "$(HANDOFF_ODB), abstract with occupied layers blocked" \
-	    rxv_top.v "$(HANDOFF_ODB), without fill, tap and decap cells" \
-	    rxv_top_pg.v "$(HANDOFF_ODB), without fill, tap and decap cells, with supply pins" \
-	    rxv_top.spef "$(HANDOFF_ODB), $(HANDOFF_PARASITICS) parasitics, the one ASAP7 RC set" \
-	    rxv_top_ss.lib "$(HANDOFF_ODB) and rxv_top.spef, func mode, SS $(call handoff_corner,$(HANDOFF_OUT)/rxv_top_ss.lib,voltage) V $(call handoff_corner,$(HANDOFF_OUT)/rxv_top_ss.lib,temperature) C" \
-	    rxv_top_ff.lib "$(HANDOFF_ODB) and rxv_top.spef, func mode, FF $(call handoff_corner,$(HANDOFF_OUT)/rxv_top_ff.lib,voltage) V $(call handoff_corner,$(HANDOFF_OUT)/rxv_top_ff.lib,temperature) C" \
-	    rxv_top_func.sdc "$(HANDOFF_ODB) and rxv_top.spef, func mode, reference pins chosen at SS" \
-	    rxv_top_shift.sdc "$(HANDOFF_ODB) and rxv_top.spef, shift mode with scan_en and scan_mode at 1, reference pins chosen at SS" \
-	    rxv_top_pins.txt "flow/pins/rxv_pins.txt"; \
-	} > $@
+	    run "$(HANDOFF_RUN)" \
+	    commit "$$commit" \
+	    tree "$$tree" \
+	    openroad "$${openroad_version% }" \
+	    yosys "$$yosys_version" \
+	    klayout "$$klayout_version" \
+	    signoff "$$signoff_version"; \
+	  echo; \
+	  printf '%-18s %10s  %s\n' view bytes source; \
+	  $(foreach view,$(HANDOFF_VIEWS),printf '%-18s %10s  %s\n' $(view) $$(stat -c %s $(HANDOFF_OUT)/$(view)) "$(handoff_source.$(view))";) \
+	} > $@.tmp && mv $@.tmp $@
 
 # CHECK SELF-TEST
-# A small die with three ports and a folder of bad views: the LEF is 1 um too tall, a Liberty pin is
-# missing, the netlist is empty, the SPEF lacks the one loaded net and the GDS is text. Each must be found.
+# A small die with three ports and a folder of bad views. Every line of handoff_problems.txt must be
+# reported: among them a LEF 1 um too tall, a GDS that is text, a fast model as slow as the slow one,
+# a model written with an input driver, an SDC that sources a file and a MANIFEST with a stale size.
 HANDOFF_SELFTEST_OUT ?= build/handoff-selftest
 
 handoff-selftest:
 	rm -rf $(HANDOFF_SELFTEST_OUT)
-	mkdir -p $(HANDOFF_SELFTEST_OUT)/views
+	mkdir -p $(HANDOFF_SELFTEST_OUT)/views/logs
 	cp tests/cases/handoff_wrong_size.lef $(HANDOFF_SELFTEST_OUT)/views/rxv_top.lef
 	cp tests/cases/handoff_missing_pin.lib $(HANDOFF_SELFTEST_OUT)/views/rxv_top_ss.lib
 	cp tests/cases/handoff_missing_pin.lib $(HANDOFF_SELFTEST_OUT)/views/rxv_top_ff.lib
+	cp tests/cases/handoff_lib_driver.sdc $(HANDOFF_SELFTEST_OUT)/views/logs/lib_ss.sdc
+	cp tests/cases/handoff_lib_driver.sdc $(HANDOFF_SELFTEST_OUT)/views/logs/lib_ff.sdc
+	cp tests/cases/handoff_sources_file.sdc $(HANDOFF_SELFTEST_OUT)/views/rxv_top_func.sdc
 	cp tests/cases/handoff_wrong_size.lef $(HANDOFF_SELFTEST_OUT)/views/rxv_top.gds
+	cp tests/cases/handoff_manifest.txt $(HANDOFF_SELFTEST_OUT)/views/MANIFEST
 	cp flow/pins/rxv_pins.txt $(HANDOFF_SELFTEST_OUT)/views/rxv_top_pins.txt
 	touch $(HANDOFF_SELFTEST_OUT)/views/rxv_top.v
 	printf '*SPEF "IEEE 1481-1998"\n*DESIGN "rxv_top"\n*D_NET clk_core 0.1\n*END\n' > $(HANDOFF_SELFTEST_OUT)/views/rxv_top.spef
@@ -117,10 +147,9 @@ handoff-selftest:
 	  openroad -exit -no_init -no_splash -threads 1 flow/scripts/check_views.tcl \
 	  > $(HANDOFF_SELFTEST_OUT)/check.log 2>&1; \
 	  status=$$?; log=$(HANDOFF_SELFTEST_OUT)/check.log; cat $$log; \
-	  if [ $$status -ne 0 ] && grep -q '^FAIL check-handoff' $$log \
-	    && grep -q '^problem: rxv_top.lef: SIZE 10 BY 13, die 10.000 BY 12.000' $$log \
-	    && grep -q '^problem: rxv_top_ss.lib: no pin data\[1\]' $$log \
-	    && grep -q '^problem: rxv_top.v: empty' $$log \
-	    && grep -q '^problem: rxv_top.spef: 1 loaded nets without parasitics, first feed' $$log \
-	    && grep -q '^problem: rxv_top.gds: not a GDS stream' $$log; \
+	  missed=0; \
+	  while IFS= read -r expected; do \
+	    grep -qF -- "$$expected" $$log || { echo "not found: $$expected"; missed=$$((missed + 1)); }; \
+	  done < tests/cases/handoff_problems.txt; \
+	  if [ $$status -ne 0 ] && grep -q '^FAIL check-handoff' $$log && [ $$missed -eq 0 ]; \
 	  then echo "PASS handoff-selftest"; else echo "FAIL handoff-selftest"; exit 1; fi

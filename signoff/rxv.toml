@@ -77,7 +77,7 @@ reason = "the only writable registers are the counters, which any write clears, 
 
 # FAULTS
 [[fault]]
-patch = "tests/faults/withdrawn_macro.patch"
+patch = "tests/cases/withdrawn_macro.patch"
 command = "make -s -f flow/rxv.mk flow-withdrawn"
 says = "withdrawn macro referenced"
 

@@ -13,6 +13,36 @@ proc contents {path} {
   return $text
 }
 
+# {pin related} and delay of every clock-to-output arc, the larger of rise and fall at the first index
+proc clock_to_output {text} {
+  set arcs {}
+  set pin ""
+  set related ""
+  set edge 0
+  set table 0
+  foreach line [split $text \n] {
+    if {[regexp {^\s*pin\s*\(\s*"?([^")]+)"?\s*\)} $line -> pin]} {
+      set edge 0
+    } elseif {[regexp {^\s*timing\s*\(\s*\)} $line]} {
+      set related ""
+      set edge 0
+    } elseif {[regexp {^\s*related_pin\s*:\s*"?([^";]+)"?} $line -> related]} {
+    } elseif {[regexp {^\s*timing_type\s*:\s*"?(rising_edge|falling_edge)"?\s*;} $line]} {
+      set edge 1
+    } elseif {$edge && [regexp {^\s*cell_(rise|fall)\s*\(} $line]} {
+      set table 1
+    }
+    if {$table && [regexp {values\s*\(\s*"\s*([-+0-9.eE]+)} $line -> value]} {
+      set key [list $pin $related]
+      if {![dict exists $arcs $key] || $value > [dict get $arcs $key]} {
+        dict set arcs $key $value
+      }
+      set table 0
+    }
+  }
+  return $arcs
+}
+
 # READ DESIGN
 if {[info exists ::env(CHECK_ODB)]} {
   set source_file $::env(CHECK_ODB)
@@ -121,6 +151,8 @@ if {[dict exists $present rxv_top.lef]} {
 }
 
 # TIMING MODELS
+set model_arcs {}
+set time_units {}
 foreach view {rxv_top_ss.lib rxv_top_ff.lib} {
   if {![dict exists $present $view]} continue
   set text [contents $folder/$view]
@@ -139,6 +171,59 @@ foreach view {rxv_top_ss.lib rxv_top_ff.lib} {
   }
   if {![regexp -line {^\s*timing\s*\(\s*\)} $text]} {
     problem $view "no timing arc"
+  }
+  set unit ps
+  regexp -line {^\s*time_unit\s*:\s*"?1?([^";]+)"?} $text -> unit
+  dict set model_arcs $view [clock_to_output $text]
+  dict set time_units $view $unit
+}
+
+# Each corner's model comes from a session with that corner alone, or the fast one gets the slow
+# clock-to-output and hides hold misses at the top. Every FF arc must be faster than its SS arc.
+set corner_arcs {}
+foreach view {rxv_top_ss.lib rxv_top_ff.lib} {
+  if {![dict exists $model_arcs $view]} continue
+  set arcs [dict get $model_arcs $view]
+  if {![dict size $arcs]} {
+    problem $view "no clock-to-output arc"
+    continue
+  }
+  set delays [dict values $arcs]
+  puts [format "clock-to-output %s: %d arcs, %.1f to %.1f %s" $view [dict size $arcs] \
+    [tcl::mathfunc::min {*}$delays] [tcl::mathfunc::max {*}$delays] [dict get $time_units $view]]
+  dict set corner_arcs $view $arcs
+}
+if {[dict size $corner_arcs] == 2} {
+  set slow [dict get $corner_arcs rxv_top_ss.lib]
+  set fast [dict get $corner_arcs rxv_top_ff.lib]
+  set compared 0
+  set not_faster {}
+  dict for {key delay} $fast {
+    if {![dict exists $slow $key]} continue
+    incr compared
+    if {$delay >= [dict get $slow $key]} {
+      lappend not_faster [list $key $delay [dict get $slow $key]]
+    }
+  }
+  if {!$compared} {
+    problem rxv_top_ff.lib "no clock-to-output arc that rxv_top_ss.lib has too"
+  } elseif {[llength $not_faster]} {
+    lassign [lindex $not_faster 0] key delay slow_delay
+    problem rxv_top_ff.lib [format "%d of %d clock-to-output arcs no faster than at SS, first %s from %s %s against %s" \
+      [llength $not_faster] $compared {*}$key $delay $slow_delay]
+  }
+}
+
+# The constraints each model was written from, kept with the session logs, must hold no input driver.
+foreach corner {ss ff} {
+  set record logs/lib_$corner.sdc
+  if {![file exists $folder/$record]} {
+    problem $record "missing, so the driver of rxv_top_$corner.lib is not known"
+    continue
+  }
+  set driven [regexp -all -inline -line {^\s*set_driving_cell\M.*$} [contents $folder/$record]]
+  if {[llength $driven]} {
+    problem $record "[llength $driven] set_driving_cell, which write_timing_model counts into every arc, first: [lindex $driven 0]"
   }
 }
 
@@ -234,8 +319,33 @@ foreach view {rxv_top_func.sdc rxv_top_shift.sdc} {
       problem $view "no clock $clock"
     }
   }
-  if {[regexp -line {^\s*source\s} $text]} {
-    problem $view "sources another file"
+
+  # The SDC must stand alone in the hand-off folder, with every proc and variable written out.
+  set number 0
+  set reads {}
+  set paths {}
+  set blocks {}
+  foreach line [split $text \n] {
+    incr number
+    if {[regexp {^\s*(#|$)} $line]} continue
+    if {[regexp {(?:^|;)\s*(proc|if|foreach|for|while|switch|eval|uplevel|namespace)\M} $line -> command]} {
+      lappend blocks "line $number ($command)"
+    }
+    if {[regexp {(?:^|[;\[])\s*(source|read_\w+|include|exec|open|load|glob|file|package)\M} $line -> command]} {
+      lappend reads "line $number ($command)"
+    }
+    if {[regexp {(?:^|[\s\{\["'=])(~?/[^\s\}\]"';]*)} $line -> path]} {
+      lappend paths "line $number ($path)"
+    }
+  }
+  if {[llength $reads]} {
+    problem $view "[llength $reads] commands that read a file or run a program, first [lindex $reads 0]"
+  }
+  if {[llength $paths]} {
+    problem $view "[llength $paths] absolute paths, first [lindex $paths 0]"
+  }
+  if {[llength $blocks]} {
+    problem $view "[llength $blocks] procs or control commands, not flat, first [lindex $blocks 0]"
   }
 }
 if {[dict exists $present rxv_top_shift.sdc]} {
@@ -255,16 +365,27 @@ if {[dict exists $present rxv_top_pins.txt]} {
 }
 
 # MANIFEST
+# Each view is listed with its size. The run, the commit and the tools are named.
 if {[dict exists $present MANIFEST]} {
   set listed {}
   foreach line [split [contents $folder/MANIFEST] \n] {
-    if {[regexp {^(\S+)} $line -> word]} {
-      dict set listed $word 1
+    if {[regexp {^(\S+)\s+(.*)$} $line -> word rest]} {
+      dict set listed $word [string trim $rest]
+    }
+  }
+  foreach field {run commit tree openroad yosys klayout signoff} {
+    if {![dict exists $listed $field]} {
+      problem MANIFEST "no $field"
     }
   }
   foreach view [lrange $views 0 end-1] {
     if {![dict exists $listed $view]} {
       problem MANIFEST "does not list $view"
+      continue
+    }
+    set bytes [lindex [dict get $listed $view] 0]
+    if {[dict exists $present $view] && $bytes ne [file size $folder/$view]} {
+      problem MANIFEST "$view listed at $bytes bytes, file has [file size $folder/$view]"
     }
   }
 }

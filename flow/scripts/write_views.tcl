@@ -92,6 +92,9 @@ switch $view {
     # The SDC sets port loads after the SPEF, and OpenSTA times them only once the SPEF is read again.
     read_spef $::env(HANDOFF_SPEF)
 
+    # The constraints the model is written from are kept with the logs, so that the view check can
+    # show they hold no input driver. write_timing_model would add its delay to every arc.
+    write_sdc -no_timestamp $out/logs/lib_$corner.sdc
     write_timing_model -library_name rxv_top_$corner -cell_name rxv_top $out/rxv_top_$corner.lib
   }
 

@@ -7,14 +7,13 @@ library (rxv_top_ss) {
       clock : true;
       capacitance : 1.0;
     }
-    pin("data[0]") {
-      direction : input;
-      capacitance : 1.0;
+    pin("data[1]") {
+      direction : output;
       timing() {
         related_pin : "clk_core";
-        timing_type : setup_rising;
-        rise_constraint(scalar) { values("20.0"); }
-        fall_constraint(scalar) { values("20.0"); }
+        timing_type : rising_edge;
+        cell_rise(scalar) { values("360.0"); }
+        cell_fall(scalar) { values("355.0"); }
       }
     }
   }
