@@ -1,7 +1,156 @@
 read_db $::env(RXV_ODB)
+set block [ord::get_db_block]
+
+# UNIT COLOURS
+# Highlight group of the GUI for each unit, and the colour a group shows over
+# the gray of a cell
+set unit_group {
+  u_rx_ingress      2
+  u_stream_delay    2
+  u_core_reset_sync 2
+  u_seg_aligner     0
+  u_icrc_check      1
+  u_ctx_store       4
+  u_rc_check        8
+  u_desc_queue      3
+  u_event_counters  13
+  u_pt_pipe         12
+  u_pt_reset_sync   12
+  u_reg_bridge      7
+  u_reg_reset_sync  7
+}
+set macro_group 15
+set legend {
+  #26e9ea "stream pipeline"
+  #2ae52b "segment aligner"
+  #e5e52b "ICRC"
+  #e4292a "context store"
+  #e5a42b "checker"
+  #e924ea "descriptor queue"
+  #905d3a "event counters"
+  #e7b8c2 "pass-through"
+  #4040ff "register bridge"
+  #56d1c6 "macros"
+  #a0a0a0 "flow buffers"
+}
+
+# NAMED CELLS
+# Flops and macros keep the hierarchy path in their flat names
+# (u_ctx_store.u_hot_b0.u_macro). Synthesized logic has anonymous names
+# (_12345_), and the cells that the flow adds (clkbuf_*, hold*, place*,
+# input*, output*) name no unit.
+set cells {}
+foreach inst [$block getInsts] {
+  set type [[$inst getMaster] getType]
+  if {$type ne "CORE" && $type ne "BLOCK"} {
+    continue
+  }
+  set id [$inst getId]
+  set name [$inst getName]
+  lappend cells $inst
+  if {[regexp {^(u_[A-Za-z0-9_]+)(\.|/|\\\[)} $name -> unit]} {
+    if {![dict exists $unit_group $unit]} {
+      error "layout image: no colour for unit $unit ($name)"
+    }
+    set group($id) [dict get $unit_group $unit]
+  } elseif {[regexp {^_[0-9]+_} $name]} {
+    set anonymous($id) 1
+  } else {
+    set flow_cell($id) 1
+  }
+}
+
+# NET GRAPH
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND CLOCK}} {
+    continue
+  }
+  set driver ""
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    set id [[$iterm getInst] getId]
+    if {[$iterm getIoType] eq "OUTPUT"} {
+      set driver $id
+    } elseif {[$iterm getIoType] eq "INPUT"} {
+      lappend sinks $id
+    }
+  }
+  if {$driver eq ""} {
+    continue
+  }
+  foreach sink $sinks {
+    lappend drivers_of($sink) $driver
+    lappend sinks_of($driver) $sink
+  }
+}
+
+# ANONYMOUS LOGIC
+# A synthesized cell takes the unit of the nearest named cell that it drives,
+# searched breadth first backwards through logic and flow buffers. A cell that
+# drives only ports takes the unit of its drivers. Flow buffers pass the search
+# on but stay gray.
+set unit_of [array get group]
+set frontier [array names group]
+foreach direction {drivers_of sinks_of} {
+  while {[llength $frontier] > 0} {
+    set next {}
+    foreach id $frontier {
+      if {![info exists ${direction}($id)]} {
+        continue
+      }
+      set label [dict get $unit_of $id]
+      foreach neighbour [set ${direction}($id)] {
+        if {![dict exists $unit_of $neighbour]} {
+          dict set unit_of $neighbour $label
+          lappend next $neighbour
+        }
+      }
+    }
+    set frontier $next
+  }
+  set frontier [dict keys $unit_of]
+}
+
+set unattributed 0
+foreach id [array names anonymous] {
+  if {[dict exists $unit_of $id]} {
+    set group($id) [dict get $unit_of $id]
+  } else {
+    incr unattributed
+  }
+}
+puts "layout image: [array size group] cells in unit colours, [array size flow_cell] flow cells in gray, $unattributed synthesized cells without a unit"
+
+# PICTURE
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set die_width [expr {double([$die xMax]) / $dbu}]
+set die_height [expr {double([$die yMax]) / $dbu}]
+set channel [file tempfile picture layout.ppm]
+close $channel
 
 set view {
-  gui::fit
+  foreach inst $cells {
+    set id [$inst getId]
+    if {[[$inst getMaster] getType] eq "BLOCK"} {
+      gui::highlight_inst [$inst getName] $macro_group
+      set box [$inst getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+      regexp {u_(static|hot)_(b[0-9])_?(lo|hi)?} [$inst getName] -> store bank half
+      add_label -position [list $x [expr {$y + 2}]] -anchor center -color white -size 9 $store
+      add_label -position [list $x [expr {$y - 2}]] -anchor center -color white -size 9 [string trim "$bank $half"]
+    } elseif {[info exists group($id)]} {
+      gui::highlight_inst [$inst getName] $group($id)
+    }
+  }
+
+  set y [expr {$die_height - 4}]
+  foreach {colour text} $legend {
+    add_label -position [list [expr {$die_width + 3}] $y] -anchor "left center" -color $colour -size 11 $text
+    set y [expr {$y - 6}]
+  }
+
   gui::set_display_controls "*" visible false
   gui::set_display_controls "Layers/*" visible true
   gui::set_display_controls "Instances/*" visible true
@@ -10,7 +159,53 @@ set view {
   gui::set_display_controls "Shape Types/*" visible true
   gui::set_display_controls "Shape Types/Routing/*" visible false
   gui::set_display_controls "Misc/Instances/*" visible false
+  gui::set_display_controls "Misc/Labels" visible true
   gui::set_display_controls "Misc/Scale bar" visible true
-  save_image -width 600 $::env(RXV_IMAGE)
+  save_image -area [list -2 -2 [expr {$die_width + 40}] [expr {$die_height + 2}]] -width 800 $picture
 }
 gui::show $view false
+
+# PALETTE
+# The GUI writes 24-bit colour, and the blends at cell edges keep a PNG of
+# this picture near 800 kB. We read the picture back as PPM and write it with
+# a 216-colour palette (six levels a channel), which keeps it near 120 kB.
+set channel [open $picture rb]
+set data [read $channel]
+close $channel
+file delete $picture
+if {![regexp {^P6\s+(\d+)\s+(\d+)\s+255\s} $data header width height]} {
+  error "layout image: $picture is not a PPM picture"
+}
+
+for {set value 0} {$value < 256} {incr value} {
+  lappend level [expr {($value * 5 + 127) / 255}]
+}
+set palette {}
+for {set index 0} {$index < 216} {incr index} {
+  lappend palette [expr {$index / 36 * 51}] [expr {$index / 6 % 6 * 51}] [expr {$index % 6 * 51}]
+}
+
+set stride [expr {3 * $width}]
+set start [string length $header]
+set pixels {}
+for {set row 0} {$row < $height} {incr row} {
+  binary scan [string range $data $start [expr {$start + $stride - 1}]] cu* values
+  set line [list 0]
+  foreach {red green blue} $values {
+    lappend line [expr {[lindex $level $red] * 36 + [lindex $level $green] * 6 + [lindex $level $blue]}]
+  }
+  append pixels [binary format cu* $line]
+  incr start $stride
+}
+
+proc png_chunk {type body} {
+  return [binary format I [string length $body]]$type$body[binary format I [zlib crc32 $type$body]]
+}
+
+set channel [open $::env(RXV_IMAGE) wb]
+puts -nonewline $channel [binary format cu8 {137 80 78 71 13 10 26 10}]
+puts -nonewline $channel [png_chunk IHDR [binary format IIccccc $width $height 8 3 0 0 0]]
+puts -nonewline $channel [png_chunk PLTE [binary format cu* $palette]]
+puts -nonewline $channel [png_chunk IDAT [zlib compress $pixels 9]]
+puts -nonewline $channel [png_chunk IEND ""]
+close $channel

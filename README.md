@@ -1,8 +1,10 @@
 # Kabosu-RXV
 
-Kabosu-RXV (`rxv`, top module `rxv_top`) is the RoCEv2 reliable-connection receive validator of one port of a 400 GbE RDMA NIC. It checks every packet of a 512-bit, two-segment stream for ICRC, PSN, opcode order, R_Key, rights and bounds against a 512-entry queue-pair context held in four `fakeram_256x64` and four `fakeregfile_128x64` macros, passes each beat on with a verdict, and queues a descriptor for the transport engine. A 576-bit host-fabric bus is piped through on its own clock. It is implemented flat in ASAP7 at 1.0 GHz with OpenROAD-flow-scripts.
+Kabosu-RXV (`rxv`, top module `rxv_top`) is the RoCEv2 reliable-connection receive validator of one port of a 400 GbE RDMA NIC, implemented flat in ASAP7 at 1.0 GHz with OpenROAD-flow-scripts. It checks every packet of a 512-bit, two-segment stream for ICRC, PSN, opcode order, R_Key, rights and bounds against a 512-entry queue-pair context in four `fakeram_256x64` and four `fakeregfile_128x64` macros, passes each beat on with its verdict and queues a descriptor for the transport engine. A 576-bit host-fabric bus is piped through on its own clock.
 
-<img src="runs/final_3.png" width="300" alt="rxv after routing and fill: static-context macros along the north edge, hot-state macros along the south edge">
+<img src="runs/final_3_units.png" width="480" alt="rxv layout of run final_3 with standard cells coloured by unit and the eight macros named">
+
+Layout of run `final_3` after routing and fill, with standard cells coloured by unit: stream pipeline cyan, segment aligner green, ICRC yellow, context store red, checker orange, descriptor queue magenta, event counters brown, pass-through stages pink and register bridge blue. The eight macros are teal and carry their names. Synthesized logic takes the unit of the nearest named cell it drives, and the cells that the flow added (clock tree, hold and repair buffers) are gray.
 
 The design passes sign-off in its first full pass: `make signoff` built it from a clean checkout to GDS, and its whole `signoff` run on that GDS, `signoff_3`, ended `SIGNOFF PASS rxv: 30 passed` (frozen, antenna, rebuilt and levels not applicable), with setup, hold, slew and capacitance met in func and shift at SS, TT and FF, IR drop, DRC, LVS, equivalence, gate-level simulation, coverage and mutants passing, and the project's own checks passing. `signoff/pending` is empty. The figures rest on the macros' typical-only timing views and on the specification's macro power, so they are estimates; the notes of that run (in `runs/signoff_3.rst`) say what the tool left out.
 
@@ -71,4 +73,4 @@ It runs `signoff run signoff/rxv.toml --only lock,design,bench,coverage,mutants`
 | `scripts/` | the project's own checks |
 | `doc/` | specification, interface, design review, models |
 | `runs/` | run table, records and layout picture |
-| `tests/` | test inputs (`cases/`) and planted faults (`faults/`) |
+| `tests/` | test inputs and planted faults (`cases/`) |
