@@ -9,6 +9,7 @@ all: help
 
 help:
 	@echo "make bench        testbench runs on the RTL (Verilator)"
+	@echo "make bench-macros the same runs with macro access probes, and the case they must catch"
 	@echo "make model        Murphi models (rumur), outside CI"
 	@echo "make synth place  flow through global placement"
 	@echo "make ci           what CI runs"
@@ -18,5 +19,7 @@ include model/model.mk
 include tb/bench.mk
 include flow/rxv.mk
 include scripts/checks.mk
+include scripts/clock_tree.mk
+include scripts/area_power.mk
 include signoff/signoff.mk
 include flow/handoff.mk

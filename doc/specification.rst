@@ -167,6 +167,40 @@ second cycle on one QP, the lookups fall in even cycles and the write-backs in
 odd ones, so a load that needed both banks free in one cycle would never be
 written, and the full holding register would stop every later load.
 
+A macro is enabled only for the accesses in the table below, and never while
+the core domain is in reset. Both halves of a static pair are enabled
+together.
+
+.. list-table:: Macro accesses
+   :header-rows: 1
+   :widths: 20 10 70
+
+   * - Macros
+     - Access
+     - Made in
+   * - Static pair of bank *b*
+     - read
+     - The S2 cycle of each lookup whose QP bit 0 is *b*
+   * - Static pair of bank *b*
+     - write
+     - For each load of such a QP, the first cycle after the accepting edge
+       with no lookup on the bank, once
+   * - Hot bank *b*
+     - read
+     - The S2 cycle of each lookup whose QP bits 1:0 are *b*
+   * - Hot bank *b*
+     - write
+     - The S7 cycle of each packet of such a QP whose verdict is ``PASS`` or
+       ``GAP``, and for each load of such a QP the first cycle after the
+       accepting edge with no write-back on the bank, once
+
+A lookup is made as :doc:`interface` gives it (section Packet format), and
+every lookup reads. A packet that later fails only its length, its end byte
+count or its ICRC, one with destination QP bits 23:9 set, a truncated packet
+and one that never ends thus each read both stores once. A ``GAP`` is
+written back even when it finds the NAK-outstanding flag already set, and
+then writes the state unchanged. No other verdict writes back.
+
 Descriptor queue
 ~~~~~~~~~~~~~~~~
 

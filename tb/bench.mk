@@ -106,3 +106,47 @@ bench-mutations: $(BENCH_CELLS)
 	  else printf '%-42s SURVIVED\n' "$$name"; failed=1; fi; \
 	done; \
 	exit $$failed
+
+# MACRO ACCESS COUNTS
+# Sign-off's bench may not reach inside the block, so the probes that count each macro's reads and writes are
+# bound in only here. Every run must pass on the RTL with +macro_access, and some run must fail on the case patch
+# with a macro access mismatch.
+ACCESS_DIR   := $(BENCH_DIR)/access
+ACCESS_PROBE := tb/macro_access_probe.sv
+ACCESS_CASE  := tests/cases/access_static_bank1_enabled.patch
+
+.PHONY: bench-macros
+
+bench-macros: $(BENCH_CELLS)
+	@mkdir -p $(ACCESS_DIR)
+	@python3 -c 'import json; print("\n".join(json.load(open("$(BENCH_DESIGN)"))["bench"]["plusargs"]))' > $(ACCESS_DIR)/runs.txt
+	@failed=0; \
+	for tree in rtl case; do \
+	  work=$(ACCESS_DIR)/$$tree; \
+	  rm -rf $$work; \
+	  mkdir -p $$work; \
+	  cp -r rtl $$work/; \
+	  if [ $$tree = case ] && ! patch -s -p1 -d $$work < $(ACCESS_CASE); then echo "$(ACCESS_CASE): patch does not apply"; failed=1; continue; fi; \
+	  if ! verilator --binary --timing -j 2 -Wno-fatal --timescale 1ns/1ps --top-module rxv_tb \
+	         --Mdir $$work/obj -o rxv_tb $(addprefix $$work/,$(BENCH_RTL)) $(BENCH_CELLS) $(BENCH_MACROS) $(BENCH_FILES) \
+	         $(ACCESS_PROBE) > $$work/build.log 2>&1; then echo "$$tree: build failed"; failed=1; continue; fi; \
+	  caught=""; \
+	  while read -r args; do \
+	    run=$$(echo "$$args" | sed 's/^+//; s/ +/,/g'); \
+	    log=$$work/$$run.log; \
+	    timeout 120 $$work/obj/rxv_tb $$args +macro_access +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
+	    last=$$(grep -v '^- ' $$log | tail -1); \
+	    if [ $$tree = rtl ]; then printf '%-28s %s\n' "$$run" "$$last"; fi; \
+	    if [ "$$last" != "BENCH PASS" ] || grep -q 'BENCH FAIL' $$log; then \
+	      if [ $$tree = rtl ]; then grep -m1 MISMATCH $$log | cut -c1-160; failed=1; fi; \
+	      if [ $$tree = case ] && [ -z "$$caught" ] && grep -q 'MISMATCH.*: macro ' $$log; then \
+	        caught="$$run: $$(grep -m1 'MISMATCH.*: macro ' $$log | cut -c1-160)"; \
+	      fi; \
+	    fi; \
+	  done < $(ACCESS_DIR)/runs.txt; \
+	  if [ $$tree = case ]; then \
+	    if [ -n "$$caught" ]; then echo "case patch caught by $$caught"; \
+	    else echo "case patch SURVIVED"; failed=1; fi; \
+	  fi; \
+	done; \
+	exit $$failed

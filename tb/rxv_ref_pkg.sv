@@ -997,6 +997,113 @@ package rxv_ref_pkg;
     endfunction
   endclass
 
+  // MACRO ACCESSES
+  // A header that passes these rules makes a lookup on its second segment, whatever its end brings.
+  function automatic bit header_makes_lookup(byte_q_t b);
+    bit [7:0]  opcode = b[28];
+    bit [15:0] total = {b[2], b[3]};
+    int        least = header_bytes(opcode) + 4 + b[29][5:4];
+    if (b[0] != 8'h45 || {b[6][5:0], b[7]} != 14'd0 || b[9] != 8'd17 || {b[22], b[23]} != 16'd4791)
+      return 0;
+    if (opcode > 8'h0C || b[29][3:0] != 4'd0)
+      return 0;
+    return total <= 16'd8192 && int'(total) >= least;
+  endfunction
+
+  // Macro slots: static bank 0 low and high, static bank 1 low and high, hot banks 0 to 3
+  localparam int MACROS = 8;
+  localparam string MACRO_NAMES[MACROS] = '{"u_static_b0_lo", "u_static_b0_hi", "u_static_b1_lo", "u_static_b1_hi",
+                                            "u_hot_b0", "u_hot_b1", "u_hot_b2", "u_hot_b3"};
+
+  class access_model;
+    int static_reads[2];
+    int static_writes[2];
+    int hot_reads[4];
+    int hot_writes[4];
+
+    function new();
+      clear();
+    endfunction
+
+    function void clear();
+      static_reads = '{default: 0};
+      static_writes = '{default: 0};
+      hot_reads = '{default: 0};
+      hot_writes = '{default: 0};
+    endfunction
+
+    function void lookup(int qp);
+      static_reads[qp % 2]++;
+      hot_reads[qp % 4]++;
+    endfunction
+
+    function void writeback(int qp);
+      hot_writes[qp % 4]++;
+    endfunction
+
+    function void load(int qp);
+      static_writes[qp % 2]++;
+      hot_writes[qp % 4]++;
+    endfunction
+
+    function int reads_of(int slot);
+      return slot < 4 ? static_reads[slot / 2] : hot_reads[slot - 4];
+    endfunction
+
+    function int writes_of(int slot);
+      return slot < 4 ? static_writes[slot / 2] : hot_writes[slot - 4];
+    endfunction
+  endclass
+
+  // Filled by the probes of the access build, which sit on the macro models' pins.
+  class macro_probes;
+    static bit present[MACROS] = '{default: 0};
+    static int reads[MACROS] = '{default: 0};
+    static int writes[MACROS] = '{default: 0};
+    static int reset_accesses[MACROS] = '{default: 0};  // enabled while the core domain is held in reset
+    static int unknown = 0;                             // probes on no known macro instance
+    static int phase = UNCERTAIN;                       // core reset phase of the current cycle
+
+    static function int attach(string path);
+      foreach (MACRO_NAMES[slot]) begin
+        string name = MACRO_NAMES[slot];
+        for (int at = 0; at + name.len() <= path.len(); at++)
+          if (path.substr(at, at + name.len() - 1) == name) begin
+            present[slot] = 1;
+            return slot;
+          end
+      end
+      unknown++;
+      return -1;
+    endfunction
+
+    // Enables in reset are known whatever was lost, so they add up over the whole run.
+    static function void clear();
+      reads = '{default: 0};
+      writes = '{default: 0};
+    endfunction
+
+    static function void sample(int slot, bit read, bit write);
+      if (slot < 0 || !(read || write))
+        return;
+      if (phase == RESETVAL)
+        reset_accesses[slot]++;
+      else if (phase == NORMAL) begin
+        if (read)
+          reads[slot]++;
+        if (write)
+          writes[slot]++;
+      end
+    endfunction
+
+    static function bit any();
+      foreach (present[slot])
+        if (present[slot])
+          return 1;
+      return 0;
+    endfunction
+  endclass
+
   // PACKET RECORD
   class packet_record;
     int      id;

@@ -67,6 +67,7 @@ module rxv_tb;
   bit    finishing = 0;
   int    max_latency = 0;
   real   watchdog_ns = 400000.0;
+  bit    access_required = 0;      // +macro_access: the build must carry the macro probes
 
   int total_descriptors = 0;
   int reg_accesses = 0;
@@ -88,8 +89,44 @@ module rxv_tb;
     failures++;
   endfunction
 
+  // MACRO ACCESS COUNTS
+  // Reads and writes count from the end of the last core reset, since the accesses of records lost in a reset are not known.
+  function automatic void check_accesses();
+    string kinds[MACROS] = '{"static", "static", "static", "static", "hot", "hot", "hot", "hot"};
+    string text = "";
+    if (!macro_probes::any()) begin
+      if (access_required)
+        fail("+macro_access given, but this build has no macro access probes");
+      else
+        $display("- macro accesses not compared: this build has no access probes");
+      return;
+    end
+    if (macro_probes::unknown > 0)
+      fail($sformatf("%0d macro access probes sit on no known macro instance", macro_probes::unknown));
+    for (int slot = 0; slot < MACROS; slot++) begin
+      int reads = accesses.reads_of(slot);
+      int writes = accesses.writes_of(slot);
+      int bank = slot < 4 ? slot / 2 : slot - 4;
+      if (!macro_probes::present[slot]) begin
+        fail($sformatf("no access probe on macro %s", MACRO_NAMES[slot]));
+        continue;
+      end
+      if (macro_probes::reads[slot] != reads || macro_probes::writes[slot] != writes)
+        fail($sformatf("macro %s (%s bank %0d) made %0d reads and %0d writes, expected %0d and %0d",
+                       MACRO_NAMES[slot], kinds[slot], bank, macro_probes::reads[slot], macro_probes::writes[slot],
+                       reads, writes));
+      if (macro_probes::reset_accesses[slot] > 0)
+        fail($sformatf("macro %s enabled in %0d cycles of a core reset", MACRO_NAMES[slot],
+                       macro_probes::reset_accesses[slot]));
+      text = {text, $sformatf(" %s %0d/%0d", MACRO_NAMES[slot], macro_probes::reads[slot], macro_probes::writes[slot])};
+    end
+    $display("- macro reads/writes:%s", text);
+  endfunction
+
   task automatic finish_run();
     finishing = 1;
+    if (failures == 0)
+      check_accesses();
     $display("packets judged %0d, descriptors %0d, loads accepted %0d, register accesses %0d, core cycles %0d",
              stat_cycle.size(), total_descriptors, loads_accepted, reg_accesses, core_edge);
     $display("verdicts %s", verdict_summary());
@@ -128,6 +165,7 @@ module rxv_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("trace=%d", trace_cycles));
+    access_required = $test$plusargs("macro_access");
     if (!$value$plusargs("period_ns=%f", core_period))
       core_period = 1.0;
     rng_seed(seed);
@@ -252,6 +290,7 @@ module rxv_tb;
   int held_accepted = 0;
   int held_free_cycles = 0;
   int loads_accepted = 0;
+  access_model accesses = new();
 
   // COUNTERS AND HISTORY
   localparam int HISTORY = 4096;
@@ -309,6 +348,8 @@ module rxv_tb;
     descriptors.delete();
     take_pending = 0;
     store.reset();
+    accesses.clear();
+    macro_probes::clear();
     held_qp = -1;
     tx_hold_known = 0;
     header_banks_last = 0;
@@ -388,6 +429,8 @@ module rxv_tb;
     end
 
     q = record.info.qp[8:0];
+    if (verdict == V_PASS || verdict == V_GAP)
+      accesses.writeback(q);
     if (matched.size() > 1 && matched[1].chain == 1 && matched[1].next != store.loaded[q])
       fail($sformatf("bench stimulus: load window outcome on QP %0d cannot be told apart (%s)", q, verdict_name(verdict)));
     foreach (matched[i])
@@ -571,6 +614,8 @@ module rxv_tb;
         if (open_packet.segments == 2) begin
           open_packet.header_cycle = cycle;
           header_banks_last |= 1 << open_packet.bytes[35][0];
+          if (header_makes_lookup(open_packet.bytes))
+            accesses.lookup(open_packet.bytes[35]);
         end
       end
       else if (stop[s])
@@ -698,6 +743,7 @@ module rxv_tb;
     if (phase == NORMAL && ctx_ready === 1'b1 && held_qp < 0) begin
       load_t load = stim.load_queue.pop_front();
       store.accept(load.qp, unpack_context(load.data), cycle);
+      accesses.load(load.qp);
       held_qp = load.qp;
       held_accepted = cycle;
       held_free_cycles = 0;
@@ -731,6 +777,7 @@ module rxv_tb;
     automatic int cycle = core_edge;
     automatic int phase = phase_of(core_track);
 
+    macro_probes::phase = phase;
     if (phase != NORMAL && core_track.reset_edge >= 0 && flushed_reset_edge != core_track.reset_edge)
       core_flush();
     if (phase == NORMAL && !core_was_normal)
