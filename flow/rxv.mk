@@ -82,9 +82,10 @@ RXV_OPENROAD     = openroad -exit -no_init -no_splash -threads $(RXV_THREADS)
 RXV_ECO_SETUP_MARGIN := 5
 # percent of slew and capacitance margin for the ECO's repair_design
 RXV_ECO_SLEW_MARGIN := 10
-# When the ECO's global or detailed route stops (FLW-0941), the variant eco takes the routed
-# database unchanged and eco/eco_not_applied.txt says why, so that the finish and sign-off still run
-# and judge it; any other failure of the stage stops make.
+# When the ECO's incremental global or detailed route stops (FLW-0941), its repaired and placed
+# database is routed again as a whole (eco_reroute.tcl), and eco/eco_rerouted.txt says why. When that
+# stops too, the variant eco takes the routed database unchanged and eco/eco_not_applied.txt says why,
+# so that the finish and sign-off still run and judge it. Any other failure of the stage stops make.
 
 .PHONY: eco eco-stage
 eco: route
@@ -92,24 +93,55 @@ eco: route
 
 eco-stage: $(RXV_ECO_RESULTS)/5_route.odb
 
-$(RXV_ECO_RESULTS)/5_route.odb: $(RXV_RESULTS)/5_route.odb $(RXV_ROOT)/flow/stages/eco_hold.tcl
+RXV_ECO_ENV = RXV_ECO_SPEF=$(RXV_ECO_RESULTS)/5_4_eco_in.spef RXV_ECO_SETUP_MARGIN=$(RXV_ECO_SETUP_MARGIN) \
+  RXV_ECO_SLEW_MARGIN=$(RXV_ECO_SLEW_MARGIN)
+
+$(RXV_ECO_RESULTS)/5_route.odb: $(RXV_RESULTS)/5_route.odb $(RXV_ROOT)/flow/stages/eco_hold.tcl $(RXV_ROOT)/flow/stages/eco_reroute.tcl
 	mkdir -p $(RXV_ECO_RESULTS) $(RXV_ECO_LOGS)
-	rm -f $(RXV_ECO_RESULTS)/eco_not_applied.txt
+	rm -f $(RXV_ECO_RESULTS)/eco_not_applied.txt $(RXV_ECO_RESULTS)/eco_rerouted.txt $(RXV_ECO_RESULTS)/5_4_eco_nets.txt \
+	  $(RXV_ECO_LOGS)/5_5_eco_reroute.log
 	cp $(RXV_RESULTS)/5_route.odb $(RXV_ECO_RESULTS)/5_4_eco_in.odb
 	cp $(RXV_RESULTS)/5_route.sdc $(RXV_ECO_RESULTS)/5_4_eco_in.sdc
 	RXV_ODB=$(RXV_ECO_RESULTS)/5_4_eco_in.odb RXV_SPEF=$(RXV_ECO_RESULTS)/5_4_eco_in.spef \
 	  $(RXV_OPENROAD) $(RXV_ROOT)/flow/scripts/extract_spef.tcl > $(RXV_ECO_LOGS)/5_4_eco_extract.log 2>&1
-	RXV_ECO_SPEF=$(RXV_ECO_RESULTS)/5_4_eco_in.spef RXV_ECO_SETUP_MARGIN=$(RXV_ECO_SETUP_MARGIN) \
-	  RXV_ECO_SLEW_MARGIN=$(RXV_ECO_SLEW_MARGIN) \
-	  $(RXV_ECO_ORFS) run RUN_SCRIPT=$(RXV_ROOT)/flow/stages/eco_hold.tcl RUN_LOG_NAME_STEM=5_4_eco > /dev/null \
+	$(RXV_ECO_ENV) $(RXV_ECO_ORFS) run RUN_SCRIPT=$(RXV_ROOT)/flow/stages/eco_hold.tcl RUN_LOG_NAME_STEM=5_4_eco > /dev/null \
 	|| { grep -q 'FLW-0941' $(RXV_ECO_LOGS)/5_4_eco.log || exit 1; \
-	     cp $(RXV_ECO_RESULTS)/5_4_eco_in.odb $(RXV_ECO_RESULTS)/5_route.odb; \
-	     cp $(RXV_ECO_RESULTS)/5_4_eco_in.sdc $(RXV_ECO_RESULTS)/5_route.sdc; \
-	     grep 'FLW-0941\|ERROR' $(RXV_ECO_LOGS)/5_4_eco.log > $(RXV_ECO_RESULTS)/eco_not_applied.txt; \
-	     echo "ECO NOT APPLIED: its routing stopped (eco/eco_not_applied.txt);" \
-	       "the variant eco carries the routed database unchanged"; }
-	@grep -E '^ECO|^\[ERROR' $(RXV_ECO_LOGS)/5_4_eco.log
+	     grep 'FLW-0941\|ERROR' $(RXV_ECO_LOGS)/5_4_eco.log > $(RXV_ECO_RESULTS)/eco_rerouted.txt; \
+	     echo "ECO: incremental routing stopped (eco/eco_rerouted.txt), routing the repaired database again as a whole"; \
+	     $(RXV_ECO_ORFS) run RUN_SCRIPT=$(RXV_ROOT)/flow/stages/eco_reroute.tcl RUN_LOG_NAME_STEM=5_5_eco_reroute > /dev/null \
+	     || { cp $(RXV_ECO_RESULTS)/5_4_eco_in.odb $(RXV_ECO_RESULTS)/5_route.odb; \
+	          cp $(RXV_ECO_RESULTS)/5_4_eco_in.sdc $(RXV_ECO_RESULTS)/5_route.sdc; \
+	          grep 'FLW-\|ERROR' $(RXV_ECO_LOGS)/5_5_eco_reroute.log > $(RXV_ECO_RESULTS)/eco_not_applied.txt; \
+	          echo "ECO NOT APPLIED: its re-route stopped too (eco/eco_not_applied.txt);" \
+	            "the variant eco carries the routed database unchanged"; }; }
+	@grep -hE '^ECO|^\[ERROR' $(RXV_ECO_LOGS)/5_4_eco.log $$(ls $(RXV_ECO_LOGS)/5_5_eco_reroute.log 2>/dev/null)
 	@test -s $@
+
+# NETS WHOSE WIRES THE ECO CHANGED
+# From the DEF before the repair and after the routing, against the list of nets that the ECO chose.
+RXV_ECO_DEFS := $(RXV_ECO_RESULTS)/5_4_eco_before.def $(RXV_ECO_RESULTS)/5_4_eco_after.def
+
+.PHONY: eco-wires eco-wires-selftest
+eco-wires:
+	@if [ -f $(RXV_ECO_RESULTS)/eco_not_applied.txt ]; then echo "eco-wires: the ECO was not applied"; \
+	elif [ ! -f $(RXV_ECO_RESULTS)/5_4_eco_nets.txt ] && grep -q '^ECO: nothing to repair' $(RXV_ECO_LOGS)/5_4_eco.log; then \
+	  echo "eco-wires: the ECO found nothing to repair, every wire kept"; \
+	else python3 $(RXV_ROOT)/flow/scripts/eco_wires.py $(RXV_ECO_DEFS) --listed $(RXV_ECO_RESULTS)/5_4_eco_nets.txt \
+	  --report $(RXV_ECO_LOGS)/eco_wires.txt; fi
+
+# The case keeps one net, reroutes one that the ECO did not list and replaces a third by a new one.
+# A DEF without nets must stop the count.
+eco-wires-selftest:
+	@python3 $(RXV_ROOT)/flow/scripts/eco_wires.py $(RXV_ROOT)/tests/cases/eco_wires_before.def \
+	    $(RXV_ROOT)/tests/cases/eco_wires_after.def --listed $(RXV_ROOT)/tests/cases/eco_wires_listed.txt > $(RXV_WORK)/eco-wires-case.log 2>&1; \
+	  counted=$$?; cat $(RXV_WORK)/eco-wires-case.log; \
+	  python3 $(RXV_ROOT)/flow/scripts/eco_wires.py $(RXV_ROOT)/tests/cases/eco_wires_no_nets.def \
+	    $(RXV_ROOT)/tests/cases/eco_wires_after.def > $(RXV_WORK)/eco-wires-empty.log 2>&1; \
+	  empty=$$?; cat $(RXV_WORK)/eco-wires-empty.log; \
+	  if [ $$counted -eq 0 ] && grep -q '^eco-wires nets 3, wires kept 1, changed 1, new 1, removed 1$$' $(RXV_WORK)/eco-wires-case.log \
+	    && grep -q '^eco-wires changed although not listed by the ECO: 1$$' $(RXV_WORK)/eco-wires-case.log \
+	    && [ $$empty -ne 0 ] && grep -q '^FAIL eco-wires .*: no NETS section' $(RXV_WORK)/eco-wires-empty.log; \
+	  then echo "PASS eco-wires-selftest"; else echo "FAIL eco-wires-selftest"; exit 1; fi
 
 # FINISH
 # Fill, final report and GDS of the ECO variant. The ORFS step targets run without their

@@ -13,7 +13,7 @@ signoff-record:
 	signoff run signoff/rxv.toml -j $(SIGNOFF_CORES) --record --out build/signoff/rxv
 
 # CI
-CI_STEPS := signoff-function flow-withdrawn-selftest flow-ci check-x-after-reset checks-selftest handoff-selftest
+CI_STEPS := signoff-function bench-macros flow-withdrawn-selftest flow-ci check-x-after-reset checks-selftest handoff-selftest
 
 .PHONY: ci
 ci:
@@ -28,7 +28,17 @@ ci:
 # FULL REBUILD
 # The flow to GDS first, since every later step reads its results. The project's own checks and the
 # whole signoff run then go on past a failure, so that every miss of the run is known.
-SIGNOFF_STEPS := final-timing flow-check flow-withdrawn checks signoff-full handoff
+SIGNOFF_STEPS := final-timing flow-check flow-withdrawn checks signoff-full handoff reports
+
+# Figures of the final database for the specification: clock insertion and skew, hold buffers by
+# endpoint and power by group, the last from the sign-off run's own power table.
+.PHONY: reports
+reports:
+	@failed=0; \
+	for report in eco-wires report-clock-tree report-hold-buffers report-power-groups; do \
+	  $(MAKE) --no-print-directory $$report || failed=1; \
+	done; \
+	exit $$failed
 
 .PHONY: signoff
 signoff: finish

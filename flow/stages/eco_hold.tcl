@@ -1,5 +1,3 @@
-# Post-route repair of slew, setup and hold on extracted wires. A database that misses nothing is
-# written unchanged; one that misses something is repaired and every signal net is routed again.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_4_eco_in.odb 5_4_eco_in.sdc
 set_propagated_clock [all_clocks]
@@ -27,9 +25,6 @@ puts [format "ECO before: setup %.1f ps, hold %.1f ps, hold TNS %.1f ps" \
   [sta::worst_slack -max] [sta::worst_slack -min] [sta::total_negative_slack -min]]
 
 # NOTHING TO REPAIR
-# The flow repaired with its own margins at global route. Where the routed database meets setup, hold
-# and the slew and capacitance limits in this extracted view, the stage writes it unchanged: an ECO
-# then costs a whole detailed route and could only add margin.
 set misses [dict create \
   setup [sta::endpoint_violation_count max] \
   hold [sta::endpoint_violation_count min] \
@@ -43,11 +38,24 @@ if {[tcl::mathop::+ {*}[dict values $misses]] == 0} {
   exit
 }
 
-# CELLS BEFORE REPAIR
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [$inst getMaster]
+# CELLS AND NETS BEFORE REPAIR
+proc cell_state {inst} {
+  list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]
 }
+proc net_pins {net} {
+  set pins [lmap iterm [$net getITerms] { $iterm getName }]
+  lsort [concat $pins [lmap bterm [$net getBTerms] { $bterm getName }]]
+}
+set cells_before [dict create]
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] [cell_state $inst]
+}
+set nets_before [dict create]
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  dict set nets_before [$net getName] [net_pins $net]
+}
+write_def $::env(RESULTS_DIR)/5_4_eco_before.def
 
 # ROUTING SETTINGS
 # As in the route stage: the platform's layer adjustment and our clock layers.
@@ -58,78 +66,81 @@ set_dont_use $::env(DONT_USE_CELLS)
 # REPAIR
 remove_fillers
 global_route -start_incremental
-# Slew and capacitance first, on the extracted wires: the flow's own repair saw global-route
-# estimates, and sign-off's slew limit binds at the slow corner. The margin keeps repaired pins clear
-# of the difference between this session's parasitics and sign-off's.
 repair_design -slew_margin $::env(RXV_ECO_SLEW_MARGIN) -cap_margin $::env(RXV_ECO_SLEW_MARGIN) -verbose
-# Setup first, with a small margin for the difference between this session's extraction and
-# sign-off's. Hold repair then keeps that setup slack.
 repair_timing -setup -setup_margin $::env(RXV_ECO_SETUP_MARGIN) -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 
-# Only the new buffers move: the routed cells are locked while they are legalized.
+# LEGALIZATION
+# Routed cells are locked, so that only new cells move.
 set added {}
 set locked {}
 foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name]} {
+  if {![dict exists $cells_before [$inst getName]]} {
     lappend added $inst
   } elseif {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
 }
-# New cells keep one site free on either side while they are legalized, so that no routed cell's
-# pins lose room to a new neighbour.
-if {[llength $added] > 0} {
-  set added_cells [get_cells [lmap inst $added { $inst getName }]]
-  set_placement_padding -instances $added_cells -left 1 -right 1
-  detailed_placement
-  set_placement_padding -instances $added_cells -left 0 -right 0
-}
+# New cells keep one site free on either side while they are legalized.
+set added_cells [get_cells [lmap inst $added { $inst getName }]]
+set_placement_padding -instances $added_cells -left 1 -right 1
+detailed_placement
+set_placement_padding -instances $added_cells -left 0 -right 0
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
 
-set changed 0
+# NETS TO ROUTE AGAIN
+# A net is routed again when its pins changed or a cell on it was added, resized or moved.
+set changed_cells [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $before $name] || [dict get $before $name] ne [$inst getMaster]} {
-    incr changed
+  if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne [cell_state $inst]} {
+    dict set changed_cells $name 1
   }
 }
-global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
-
-# ROUTING AGAIN
-# An incremental detailed route on this block stopped in its second optimization pass with DRT-1231
-# (a pin without access point) four times out of four (eco_1 to eco_4), on flops whose nets had been
-# routed afresh and whose neighbours had not moved, and each try took as long as a whole detailed
-# route. So every signal net loses its wires, the global route is run again as in the route stage, and
-# the detailed router starts from nothing, as the route stage's does. Power and ground keep their
-# special wires.
-set destroyed 0
+set changed_nets {}
 foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+  if {[$net isSpecial]} continue
+  set name [$net getName]
+  set touched [expr {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_pins $net]}]
+  if {!$touched} {
+    foreach iterm [$net getITerms] {
+      if {[dict exists $changed_cells [[$iterm getInst] getName]]} { set touched 1; break }
+    }
+  }
+  if {$touched} {
+    lappend changed_nets $net
+  }
+}
+set listed [open $::env(RESULTS_DIR)/5_4_eco_nets.txt w]
+foreach net $changed_nets {
+  puts $listed [$net getName]
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
-    incr destroyed
   }
 }
-puts "ECO: [llength $added] cells added, $changed new or resized, $destroyed nets routed again"
+close $listed
+puts "ECO: [llength $added] cells added, [dict size $changed_cells] new, resized or moved,\
+  [llength $changed_nets] nets to route again"
 if {[catch {
-  global_route -congestion_iterations 30 -congestion_report_iter_step 5 -verbose \
-    -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_full.rpt
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 } message]} {
   utl::error FLW 941 "ECO global route failed: $message"
 }
+# The repaired and placed database, from which a whole re-route can start if this one stops.
+write_db $::env(RESULTS_DIR)/5_4_eco_placed.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/5_4_eco_placed.sdc
 
 # DETAILED ROUTE
-# The route stage's arguments (ORFS detail_route.tcl), with the seed pinned.
+# The route stage's arguments. Nets with wires keep them, and search and repair reroutes only
+# around its markers.
 if {[catch {
   detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
-    -output_maze $::env(RESULTS_DIR)/eco_maze.log -or_seed 1 -verbose 1 -drc_report_iter_step 5
+    -output_maze $::env(RESULTS_DIR)/eco_maze.log -droute_end_iter 64 -verbose 1 -drc_report_iter_step 5
 } message]} {
   utl::error FLW 941 "ECO detailed route failed: $message"
 }
@@ -143,5 +154,6 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 
+write_def $::env(RESULTS_DIR)/5_4_eco_after.def
 write_db $::env(RESULTS_DIR)/5_route.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/5_route.sdc
