@@ -3,9 +3,13 @@ Runs
 
 One row for each run that decided something. Slack is in ps at SS (setup)
 and FF (hold), from ``flow/scripts/report_timing.tcl`` on the stage's
-database with placement-estimated parasitics. Area is the standard-cell
-area with taps over the core. ``place_1.png`` is written by
-``flow/scripts/layout_image.tcl`` (``make layout-image``).
+database. Up to the clock tree the wires are estimated from placement. The
+routed rows take extracted wires (OpenRCX, one corner a session, ``make
+final-timing``), the ECO rows the ECO's own extracted view before its repair
+unless a row says otherwise, and the sign-off rows ``signoff``'s own
+extraction. Area is the standard-cell area with taps over the core. The
+pictures are written by ``flow/scripts/layout_image.tcl`` (``make
+layout-image``).
 
 .. list-table::
    :header-rows: 1
