@@ -70,3 +70,16 @@ report-power-groups-selftest:
 	  if [ $$column -ne 0 ] && grep -q '^FAIL report-power-groups tests/cases/power_missing_column.tsv line 3: 5 columns' $(CHECKS_BUILD)/power-column.log \
 	    && [ $$mismatch -ne 0 ] && grep -q '^FAIL report-power-groups groups sum to 5.877 mW against the tool.s 6.877 mW' $(CHECKS_BUILD)/power-mismatch.log; \
 	  then echo "PASS report-power-groups-selftest"; else echo "FAIL report-power-groups-selftest"; exit 1; fi
+
+# HOLD AT THE PORTS
+# From the sign-off run's timing tables, against the flow's 10 ps hold margin.
+.PHONY: report-port-hold report-port-hold-selftest
+report-port-hold:
+	@python3 scripts/report_port_hold.py --signoff $(POWER_SIGNOFF)
+
+# The case holds one corner's table only, so the run must stop at the first missing one.
+report-port-hold-selftest:
+	@python3 scripts/report_port_hold.py --signoff tests/cases/port_hold_missing_corner > $(CHECKS_BUILD)/port-hold-case.log 2>&1; \
+	  status=$$?; cat $(CHECKS_BUILD)/port-hold-case.log; \
+	  if [ $$status -ne 0 ] && grep -q '^FAIL report-port-hold no timing table .*/func/SS/sta.tsv' $(CHECKS_BUILD)/port-hold-case.log; \
+	  then echo "PASS report-port-hold-selftest"; else echo "FAIL report-port-hold-selftest"; exit 1; fi

@@ -16,7 +16,7 @@ ASAP7_CELL_LEFS := $(ASAP7_HOME)/lef/asap7_tech_1x_201209.lef \
 .PHONY: checks checks-selftest
 checks: check-slvt check-scan-shift check-x-after-reset check-shift-hold
 checks-selftest: check-slvt-selftest check-scan-shift-selftest check-x-after-reset-selftest check-shift-hold-selftest \
-  report-clock-tree-selftest report-hold-buffers-selftest report-power-groups-selftest eco-wires-selftest
+  report-clock-tree-selftest report-hold-buffers-selftest report-power-groups-selftest report-port-hold-selftest eco-wires-selftest
 
 # SLVT SHARE
 SLVT_DB ?= $(call flow_database,6_final.odb 5_route.odb 4_cts.odb 3_place.odb 3_5_place_dp.odb)

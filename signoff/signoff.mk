@@ -35,7 +35,7 @@ SIGNOFF_STEPS := final-timing flow-check flow-withdrawn checks signoff-full hand
 .PHONY: reports
 reports:
 	@failed=0; \
-	for report in eco-wires report-clock-tree report-hold-buffers report-power-groups; do \
+	for report in eco-wires report-clock-tree report-hold-buffers report-power-groups report-port-hold; do \
 	  $(MAKE) --no-print-directory $$report || failed=1; \
 	done; \
 	exit $$failed
