@@ -115,6 +115,66 @@ foreach net [$block getNets] {
     lappend changed_nets $net
   }
 }
+# WIRES SPLIT ON A PIN
+# The router splits wires at its worker edges, which lie on the gcell lines. Where such a split falls
+# on a pin of the net away from the pin's access points, a later worker with that edge finds the pin
+# from the wire end but its access point outside the box, and stops with DRT-1231. The incremental
+# route meets it at existing wires (eco_7), so those nets are routed again too.
+set gcell_grid [$block getGCellGrid]
+set gcell_lines [dict create]
+foreach x [$gcell_grid getGridX] { dict set gcell_lines x$x 1 }
+foreach y [$gcell_grid getGridY] { dict set gcell_lines y$y 1 }
+set routed_again [dict create]
+foreach net $changed_nets {
+  dict set routed_again [$net getName] 1
+}
+set decoder [odb::dbWireDecoder]
+set split_nets 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+  if {[dict exists $routed_again [$net getName]]} continue
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    lassign [[$iterm getInst] getLocation] x0 y0
+    set access [lmap ap [$iterm getPrefAccessPoints] {
+      lassign [$ap getPoint] x y
+      list [expr {$x + $x0}] [expr {$y + $y0}]
+    }]
+    lappend pins [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] $access]
+  }
+  set ends {}
+  set last ""
+  $decoder begin [$net getWire]
+  while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$op in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT]} {
+      if {$last ne ""} { lappend ends $last }
+      set last ""
+      set first 1
+    } elseif {$op in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} {
+      set point [lrange [$decoder getPoint] 0 1]
+      if {$first} { lappend ends $point; set first 0 }
+      set last $point
+    }
+  }
+  if {$last ne ""} { lappend ends $last }
+  set split 0
+  foreach point $ends {
+    lassign $point x y
+    if {![dict exists $gcell_lines x$x] && ![dict exists $gcell_lines y$y]} continue
+    foreach pin $pins {
+      lassign $pin x0 y0 x1 y1 access
+      if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1 && $point ni $access} { set split 1; break }
+    }
+    if {$split} break
+  }
+  if {$split} {
+    lappend changed_nets $net
+    incr split_nets
+  }
+}
+puts "ECO: $split_nets nets with a wire split on a pin away from its access point"
+
 set listed [open $::env(RESULTS_DIR)/5_4_eco_nets.txt w]
 foreach net $changed_nets {
   puts $listed [$net getName]
@@ -125,7 +185,7 @@ foreach net $changed_nets {
 }
 close $listed
 puts "ECO: [llength $added] cells added, [dict size $changed_cells] new, resized or moved,\
-  [llength $changed_nets] nets to route again"
+  [llength $changed_nets] of [llength [$block getNets]] nets to route again"
 if {[catch {
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 } message]} {
