@@ -9,7 +9,7 @@ HANDOFF_THREADS ?= 4
 HANDOFF_PARASITICS ?= extracted
 
 HANDOFF_VIEWS := rxv_top.gds rxv_top.lef rxv_top.v rxv_top_pg.v rxv_top.spef \
-  rxv_top_ss.lib rxv_top_ff.lib rxv_top_func.sdc rxv_top_shift.sdc rxv_top_pins.txt
+  rxv_top_ss.lib rxv_top_ff.lib rxv_top_func.sdc rxv_top_shift.sdc rxv_top_pins.txt rxv_top_scan_chains.txt
 HANDOFF_FILES := $(addprefix $(HANDOFF_OUT)/,$(HANDOFF_VIEWS) MANIFEST)
 HANDOFF_LOGS := $(HANDOFF_OUT)/logs
 HANDOFF_DATABASE := $(wildcard $(HANDOFF_ODB))
@@ -79,6 +79,15 @@ $(HANDOFF_OUT)/rxv_top_pins.txt: flow/pins/rxv_pins.txt
 	mkdir -p $(HANDOFF_OUT)
 	cp $< $@
 
+# SCAN CHAIN ORDER
+# Written by the stitching after global placement (flow/hooks/scan_stitch.tcl); the later stages keep it.
+HANDOFF_CHAINS ?= build/flow/results/asap7/rxv/base/scan_chains.txt
+
+$(HANDOFF_OUT)/rxv_top_scan_chains.txt: $(wildcard $(HANDOFF_CHAINS))
+	@[ -s "$(HANDOFF_CHAINS)" ] || { echo "FAIL handoff no scan chain order $(HANDOFF_CHAINS)"; exit 1; }
+	mkdir -p $(HANDOFF_OUT)
+	cp $(HANDOFF_CHAINS) $@
+
 # MANIFEST
 # Rewritten on every call, so that it names the run, checkout and tools of the latest one. Name the
 # run on the command line (make signoff HANDOFF_RUN=final_4), which reaches this sub-make too.
@@ -98,6 +107,7 @@ handoff_source.rxv_top_func.sdc = $(HANDOFF_ODB) and rxv_top.spef, func mode, re
 handoff_source.rxv_top_shift.sdc = $(HANDOFF_ODB) and rxv_top.spef, shift mode with scan_en and scan_mode at 1, \
   reference pins chosen at SS
 handoff_source.rxv_top_pins.txt = flow/pins/rxv_pins.txt
+handoff_source.rxv_top_scan_chains.txt = $(HANDOFF_CHAINS), chain, clock, position from scan_in, flop
 
 .PHONY: handoff-revision
 handoff-revision:
@@ -140,6 +150,7 @@ handoff-selftest:
 	cp tests/cases/handoff_wrong_size.lef $(HANDOFF_SELFTEST_OUT)/views/rxv_top.gds
 	cp tests/cases/handoff_manifest.txt $(HANDOFF_SELFTEST_OUT)/views/MANIFEST
 	cp flow/pins/rxv_pins.txt $(HANDOFF_SELFTEST_OUT)/views/rxv_top_pins.txt
+	cp tests/cases/handoff_scan_chains_gap.txt $(HANDOFF_SELFTEST_OUT)/views/rxv_top_scan_chains.txt
 	touch $(HANDOFF_SELFTEST_OUT)/views/rxv_top.v
 	printf '*SPEF "IEEE 1481-1998"\n*DESIGN "rxv_top"\n*D_NET clk_core 0.1\n*END\n' > $(HANDOFF_SELFTEST_OUT)/views/rxv_top.spef
 	CHECK_DIR=$(HANDOFF_SELFTEST_OUT)/views CHECK_DEF=tests/cases/handoff_die.def \

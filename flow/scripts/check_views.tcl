@@ -88,7 +88,8 @@ foreach lib [[ord::get_db] getLibs] {
 # PRESENCE
 set views {
   rxv_top.gds rxv_top.lef rxv_top.v rxv_top_pg.v rxv_top.spef
-  rxv_top_ss.lib rxv_top_ff.lib rxv_top_func.sdc rxv_top_shift.sdc rxv_top_pins.txt MANIFEST
+  rxv_top_ss.lib rxv_top_ff.lib rxv_top_func.sdc rxv_top_shift.sdc rxv_top_pins.txt
+  rxv_top_scan_chains.txt MANIFEST
 }
 set present {}
 foreach view $views {
@@ -361,6 +362,36 @@ if {[dict exists $present rxv_top_shift.sdc]} {
 if {[dict exists $present rxv_top_pins.txt]} {
   if {[contents $folder/rxv_top_pins.txt] ne [contents $::env(CHECK_PINS)]} {
     problem rxv_top_pins.txt "differs from $::env(CHECK_PINS)"
+  }
+}
+
+# SCAN CHAIN ORDER
+# Each chain counts 0, 1, 2 and on, and every flop of the file is an instance of the database.
+if {[dict exists $present rxv_top_scan_chains.txt]} {
+  set next {}
+  set flops {}
+  foreach line [split [contents $folder/rxv_top_scan_chains.txt] \n] {
+    if {$line eq "" || [string index $line 0] eq "#"} continue
+    set fields [regexp -all -inline {\S+} $line]
+    if {[llength $fields] != 4} {
+      problem rxv_top_scan_chains.txt "unparsed line: $line"
+      break
+    }
+    lassign $fields chain clock position name
+    set expected [expr {[dict exists $next $chain] ? [dict get $next $chain] : 0}]
+    if {$position ne $expected} {
+      problem rxv_top_scan_chains.txt "chain $chain has position $position where $expected was due"
+      break
+    }
+    dict set next $chain [expr {$position + 1}]
+    lappend flops $name
+  }
+  set missing [lmap name $flops { if {[[ord::get_db_block] findInst $name] ne "NULL"} continue; set name }]
+  if {[llength $missing]} {
+    problem rxv_top_scan_chains.txt "[llength $missing] flops not in the database, first [lindex $missing 0]"
+  }
+  if {![llength $flops]} {
+    problem rxv_top_scan_chains.txt "no chain"
   }
 }
 
