@@ -281,9 +281,10 @@ Scan
 Port budgets
 ~~~~~~~~~~~~
 
-Budgets are external delays from the mean clock arrival at the port
-registers. Every input goes straight to a register and every output comes
-straight from one.
+Budgets are external delays from the mean clock arrival over the clock's
+registers. The constraints take as reference the register whose arrival is
+nearest that mean in the session's corner. Every input goes straight to a
+register and every output comes straight from one.
 
 .. list-table::
    :header-rows: 1
@@ -340,10 +341,14 @@ area. It is fixed at RTL freeze: the die is 129.60 x 160.92 um
   next to them. ``desc_*`` pins are on the east edge south of the stream.
 * ``pt_in[i]`` is on the south edge and ``pt_out[i]`` on the north edge at the
   same x, ascending west to east, spread over the width outside the macro
-  channels. Stage 1 is a band of flops along the south edge and stage 2 along
-  the north edge. The wires between them run on M5 and M7, which the macros
-  leave free, and the 512-bit stream runs on M4 and M6, so the two buses cross
-  on orthogonal layers.
+  channels. The floorplan keeps an 8.1 um band free of macros along the
+  south and north edges for stage 1 and stage 2. The flow does not fence the
+  flops into the bands, and the placer puts both stages nearer the middle (in
+  run ``final_3`` at y 70 to 140 um over x 44 to 124 um). The budgets are met
+  there too, but the wires between the stages and the pins are longer than
+  planned. The wires run on M5 and M7, which the macros leave free, and the
+  512-bit stream runs on M4 and M6, so the two buses cross on orthogonal
+  layers.
 * ``reg_*`` pins are at the west end of the north edge. Test pins and
   ``clk_pt`` are on the south edge.
 * Signals use M1 to M7. M8 and M9 carry power only.
@@ -352,13 +357,62 @@ Power grid
 ~~~~~~~~~~
 
 M1 and M2 rails, M5 and M6 straps, M7 straps to step up, and an M8 and M9
-mesh. The macros' M4 supply pins join M5 straps over them. We estimate 50 to
-70 mW at TT, 22 mW of it in the macros, so the 3% limit (21 mV at 0.7 V) needs
-the full mesh. The drop is analysed with feed points on the M9 straps under
-16 um bump pads at a 40 um pitch for each rail. That bump map is an
-assumption about the chip, and the integration notes state it. The macros are
-taken at 3 mW for each ``fakeram_256x64`` and 2.5 mW for each
-``fakeregfile_128x64``.
+mesh. The macros' M4 supply pins join M5 straps over them. The drop is
+analysed with feed points on the M9 straps under 16 um bump pads at a 40 um
+pitch for each rail. That bump map is an assumption about the chip, and the
+integration notes state it.
+
+We first estimated 50 to 70 mW at TT, 22 mW of it in the macros. The
+workload measures more, mainly because sign-off adds the macro power of the
+requirements (3 mW for each ``fakeram_256x64`` and 2.5 mW for each
+``fakeregfile_128x64``) to the power that the kit's macro models already
+give. The table is from ``make report-power-groups`` on the power table of
+sign-off run ``signoff_3``. The macro figures rest on typical-only models, so
+they are estimates.
+
+.. list-table:: Power at TT on the workload (run ``signoff_3``)
+   :header-rows: 1
+   :widths: 40 15 15 15
+
+   * - Group
+     - Cells
+     - mW
+     - Share
+   * - Macros, kit models
+     - 8
+     - 33.5
+     - 36.3%
+   * - Macros, added by the requirements' figures
+     -
+     - 22.0
+     - 23.9%
+   * - Flops
+     - 9,338
+     - 15.8
+     - 17.2%
+   * - Clock tree and clock gates
+     - 1,744
+     - 10.4
+     - 11.3%
+   * - Other logic
+     - 32,755
+     - 9.1
+     - 9.8%
+   * - Hold buffers
+     - 6,048
+     - 1.4
+     - 1.6%
+   * - Total
+     -
+     - 92.1
+     - 100%
+
+The standard cells take 36.7 mW, within the first estimate's share. At
+92.1 mW the drop is 2.20% on VDD (15.4 mV, at ``u_hot_b3``) and 1.85% on VSS,
+against the 3% limit (21 mV at 0.7 V), so 5.6 mV of the limit is left for the
+chip's own grid above the bumps. The M8 and M9 straps are 10 um apart for
+each rail, because the grid of run ``final_1`` with 20 um dropped 3.08% on
+VDD (run ``signoff_1``), and the trial ``ir_grid_1`` with 10 um 2.20%.
 
 Clock structure
 ~~~~~~~~~~~~~~~
@@ -366,8 +420,73 @@ Clock structure
 ``clk_core`` enters on the west edge. The eight macros hang on the register
 tree rather than a separate macro tree, so that the S2 address registers and
 S3 capture registers see the macro clock within the register skew. The tool
-would otherwise put them on a tree of their own. ``clk_pt`` serves two flop
-bands 160 um apart, and ``clk_reg`` a small cluster at the north-west.
+would otherwise put them on a tree of their own. ``clk_pt`` serves the two
+pass-through stages, and ``clk_reg`` a small cluster at the north-west.
+
+The tree is built of BUFx12 buffers on M5 to M7. The table gives the late
+insertion delay (the maximum arrival, with the 5% late derate) at the register
+clock pins, from ``make report-clock-tree`` on run ``final_3``, with the
+extracted wires of ``signoff_3``. Port registers are those that an input port
+reaches or that reach an output port, leaving out clocks, resets and test
+pins. Early arrivals are 12 to 14% lower.
+
+.. list-table:: Insertion delay and skew in ps, late arrivals (run ``final_3``)
+   :header-rows: 1
+   :widths: 14 26 10 16 16 16
+
+   * - Clock
+     - Sinks
+     - Count
+     - SS min, mean, max
+     - FF min, mean, max
+     - Skew SS, FF
+   * - ``clk_core``
+     - all registers
+     - 8,135
+     - 250, 271, 300
+     - 147, 160, 188
+     - 49, 41
+   * - ``clk_core``
+     - port registers
+     - 1,994
+     - 251, 273, 300
+     - 147, 162, 188
+     - 48, 40
+   * - ``clk_core``
+     - behind clock gates
+     - 4,406
+     - 257, 269, 293
+     - 148, 156, 173
+     - 36, 24
+   * - ``clk_core``
+     - not gated
+     - 3,729
+     - 250, 273, 300
+     - 147, 164, 188
+     - 49, 41
+   * - ``clk_core``
+     - macro clock pins
+     - 8
+     - 290, 296, 306
+     - 171, 177, 188
+     - 16, 18
+   * - ``clk_pt``
+     - all registers
+     - 1,154
+     - 175, 223, 239
+     - 105, 134, 146
+     - 63, 41
+   * - ``clk_reg``
+     - all registers
+     - 49
+     - 74, 75, 76
+     - 41, 43, 44
+     - 2, 2
+
+The macros sit at the late end of the register tree, 26 ps after the mean of
+the registers at SS. Setup and hold are met at their pins (run ``signoff_3``),
+with the macro-input hold buffers given under Size. The insertion includes the input driver of the constraints (about
+40 ps at SS).
 
 Threshold voltage
 ~~~~~~~~~~~~~~~~~
@@ -381,11 +500,70 @@ Size
 The planned size is about 50,000 instances. The beat pipeline alone holds
 about 4,300 flops (8 stages of 512 data bits and their segment fields), the
 pass-through bus 1,152, and the ICRC and context pipeline most of the rest.
-Taps and end caps (about 4,500), hold buffers (3,000 to 4,500, most at the
-macro inputs) and the clock tree (about 600) come on top of the synthesized
-cells. ``DESC_DEPTH`` moves the count by about 3,000 cells over its range and
-is set within it to come nearest the planned size. Nothing is added to reach a
-size.
+``DESC_DEPTH`` moves the count by about 3,000 cells over its range and is set
+within it to come nearest the planned size. Nothing is added to reach a size.
+
+Taps and end caps (about 4,500), hold buffers and the clock tree (about 1,700
+cells with the clock gates) come on top of the synthesized cells. We planned
+3,000 to 4,500 hold buffers, most at the macro inputs. The final database of
+run ``final_3`` holds 6,048 (``make report-hold-buffers``), and the macro
+inputs are their smallest class. A buffer is counted once, for the first
+class it reaches in the order of the table.
+
+.. list-table:: Hold buffers by endpoint (run ``final_3``)
+   :header-rows: 1
+   :widths: 34 12 12 12 12 18
+
+   * - Endpoint
+     - Tree stage
+     - Global route
+     - ECO
+     - All
+     - Cause
+   * - Macro inputs
+     - 352
+     - 38
+     - 86
+     - 476
+     - Macro pins' hold, late macro clock
+   * - Paths from input ports
+     - 2,093
+     - 42
+     - 11
+     - 2,146
+     - Minimum input delay 0 from the mean arrival
+   * - Scan hops between clock nets
+     - 1,122
+     - 364
+     - 233
+     - 1,719
+     - Skew between tree leaves, no logic on the hop
+   * - Scan hops within one clock net
+     - 0
+     - 0
+     - 0
+     - 0
+     -
+   * - Other register inputs
+     - 1,476
+     - 108
+     - 123
+     - 1,707
+     - Short stage-to-stage paths across clock gates
+   * - All
+     - 5,043
+     - 552
+     - 453
+     - 6,048
+     -
+
+Most port buffers are on ``rx_data`` (1,536) and ``ctx_data`` with
+``ctx_valid`` (495). An input is timed from the mean clock arrival with a
+minimum delay of 0, and its capture register can sit 30 to 50 ps later in the
+tree, so the path needs about 20 ps more than the input buffer gives. Every
+scan hop with a buffer crosses between tree leaves, because the chains are
+stitched one clock net at a time before the tree splits each net into leaves.
+All hold buffers are BUFx2 and take 1.4 mW at TT.
 
 RTL freeze
 ----------
