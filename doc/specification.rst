@@ -284,7 +284,8 @@ Port budgets
 Budgets are external delays from the mean clock arrival over the clock's
 registers. The constraints take as reference the register whose arrival is
 nearest that mean in the session's corner. Every input goes straight to a
-register and every output comes straight from one.
+register, and every output comes straight from one except ``desc_data``, which
+the queue selects from its entries by the read pointer.
 
 .. list-table::
    :header-rows: 1
@@ -367,10 +368,10 @@ workload measures more, mainly because sign-off adds the macro power of the
 requirements (3 mW for each ``fakeram_256x64`` and 2.5 mW for each
 ``fakeregfile_128x64``) to the power that the kit's macro models already
 give. The table is from ``make report-power-groups`` on the power table of
-sign-off run ``signoff_3``. The macro figures rest on typical-only models, so
+sign-off run ``signoff_4``. The macro figures rest on typical-only models, so
 they are estimates.
 
-.. list-table:: Power at TT on the workload (run ``signoff_3``)
+.. list-table:: Power at TT on the workload (run ``signoff_4``)
    :header-rows: 1
    :widths: 40 15 15 15
 
@@ -389,7 +390,7 @@ they are estimates.
    * - Flops
      - 9,338
      - 15.8
-     - 17.2%
+     - 17.1%
    * - Clock tree and clock gates
      - 1,744
      - 10.4
@@ -408,7 +409,8 @@ they are estimates.
      - 100%
 
 The standard cells take 36.7 mW, within the first estimate's share. At
-92.1 mW the drop is 2.20% on VDD (15.4 mV, at ``u_hot_b3``) and 1.85% on VSS,
+92.1 mW the drop is 2.20% on VDD (15.4 mV, at ``u_hot_b3``, run ``signoff_4``)
+and 1.85% on VSS (13 mV, at ``u_hot_b2``),
 against the 3% limit (21 mV at 0.7 V), so 5.6 mV of the limit is left for the
 chip's own grid above the bumps. The M8 and M9 straps are 10 um apart for
 each rail, because the grid of run ``final_1`` with 20 um dropped 3.08% on
@@ -425,12 +427,12 @@ pass-through stages, and ``clk_reg`` a small cluster at the north-west.
 
 The tree is built of BUFx12 buffers on M5 to M7. The table gives the late
 insertion delay (the maximum arrival, with the 5% late derate) at the register
-clock pins, from ``make report-clock-tree`` on run ``final_3``, with the
-extracted wires of ``signoff_3``. Port registers are those that an input port
+clock pins, from ``make report-clock-tree`` on run ``final_4``, with the
+extracted wires of ``signoff_4``. Port registers are those that an input port
 reaches or that reach an output port, leaving out clocks, resets and test
 pins. Early arrivals are 12 to 14% lower.
 
-.. list-table:: Insertion delay and skew in ps, late arrivals (run ``final_3``)
+.. list-table:: Insertion delay and skew in ps, late arrivals (run ``final_4``)
    :header-rows: 1
    :widths: 14 26 10 16 16 16
 
@@ -443,48 +445,48 @@ pins. Early arrivals are 12 to 14% lower.
    * - ``clk_core``
      - all registers
      - 8,135
-     - 250, 271, 300
-     - 147, 160, 188
+     - 250, 270, 299
+     - 146, 159, 187
      - 49, 41
    * - ``clk_core``
      - port registers
      - 1,994
-     - 251, 273, 300
-     - 147, 162, 188
+     - 251, 272, 299
+     - 147, 161, 187
      - 48, 40
    * - ``clk_core``
      - behind clock gates
      - 4,406
-     - 257, 269, 293
-     - 148, 156, 173
-     - 36, 24
+     - 256, 268, 295
+     - 147, 156, 175
+     - 40, 28
    * - ``clk_core``
      - not gated
      - 3,729
-     - 250, 273, 300
-     - 147, 164, 188
+     - 250, 273, 299
+     - 146, 163, 187
      - 49, 41
    * - ``clk_core``
      - macro clock pins
      - 8
-     - 290, 296, 306
-     - 171, 177, 188
-     - 16, 18
+     - 289, 296, 308
+     - 170, 177, 190
+     - 19, 20
    * - ``clk_pt``
      - all registers
      - 1,154
-     - 175, 223, 239
-     - 105, 134, 146
-     - 63, 41
+     - 173, 221, 240
+     - 103, 133, 147
+     - 67, 43
    * - ``clk_reg``
      - all registers
      - 49
-     - 74, 75, 76
-     - 41, 43, 44
+     - 75, 75, 76
+     - 42, 43, 44
      - 2, 2
 
 The macros sit at the late end of the register tree, 26 ps after the mean of
-the registers at SS. Setup and hold are met at their pins (run ``signoff_3``),
+the registers at SS. Setup and hold are met at their pins (run ``signoff_4``),
 with the macro-input hold buffers given under Size. The insertion includes the input driver of the constraints (about
 40 ps at SS).
 
@@ -506,11 +508,11 @@ within it to come nearest the planned size. Nothing is added to reach a size.
 Taps and end caps (about 4,500), hold buffers and the clock tree (about 1,700
 cells with the clock gates) come on top of the synthesized cells. We planned
 3,000 to 4,500 hold buffers, most at the macro inputs. The final database of
-run ``final_3`` holds 6,048 (``make report-hold-buffers``), and the macro
+run ``final_4`` holds 6,048 (``make report-hold-buffers``), and the macro
 inputs are their smallest class. A buffer is counted once, for the first
 class it reaches in the order of the table.
 
-.. list-table:: Hold buffers by endpoint (run ``final_3``)
+.. list-table:: Hold buffers by endpoint (run ``final_4``)
    :header-rows: 1
    :widths: 34 12 12 12 12 18
 

@@ -141,6 +141,20 @@ changes a port.
   RAM's pins did not finish on this design. ``make bench-macros`` catches it
   in every run.
 
+Sign-off's second draw for review (runs ``draw_1`` and ``draw_2``, seeds 1 and
+2) made other mutants and left seven more survivors, which no test of ours
+kills yet. They stay listed as misses of the bench until a test catches them
+or a study shows that no port can see them:
+
+* seed 1: the clock of ``u_stream_delay.g_stage[1].u_gate`` inverted at the
+  write clock of ``u_hot_b1``, a bit of the hot bank 0 read address stuck at 0
+  in the S3 stale compare, and the core reset stuck at 0 as the clear of
+  ``u_icrc_check.s1_valid``.
+* seed 2: ``~reg_write`` stuck at 1 in the ID register read, the QP compare
+  of the forwarding table stuck at 0 in its clear on a hot write,
+  ``~access_q`` stuck at 1 in the bridge's access start, and ``scan_mode``
+  stuck at 1 in the bridge's core reset synchronizer.
+
 Weaknesses
 ----------
 

@@ -178,6 +178,72 @@ layout-image``).
      -
      -
      - drop 2.20% VDD, 1.85% VSS
+   * - ``route_5``
+     - detailed route
+     - +20.8 (ECO's view)
+     - 0
+     - -3.3 (1 endpoint)
+     - 0
+     - 0
+     - the database of ``route_4``, bit for bit
+   * - ``eco_7``
+     - ECO keeping wires, stopped
+     - +20.8 before
+     -
+     - -3.3 before
+     - 0
+     - 157 in the third pass
+     - 2 slew and 453 hold buffers, 901 nets routed again; DRT-1231
+   * - ``eco_8``
+     - ECO keeping wires
+     - +20.8 before
+     -
+     - -3.3 before
+     - 0
+     - 0
+     - 1,051 nets routed again, 49,786 of 51,022 keep their wires
+   * - ``final_4``
+     - fill, GDS
+     - +23.1
+     - 0
+     - +6.2 (FF), +13.3 (SS)
+     - 0
+     - 0 judged
+     - 7,184 um2 of cells, 57.3%
+   * - ``signoff_4``
+     - whole sign-off run
+     - +23.1
+     - 0
+     - +6.2 (FF), +13.3 (SS)
+     - 0
+     - 0 judged
+     - SIGNOFF PASS; drop 2.20%, 92.1 mW
+   * - ``release_1``
+     - ``signoff run --release``
+     - +23.1
+     - 0
+     - +6.2 (FF), +13.3 (SS)
+     - 0
+     - 0 judged
+     - SIGNOFF PASS, nothing open
+   * - ``draw_1``, ``draw_2``
+     - DRC, mutants and RTL, seeds 1 and 2
+     -
+     -
+     -
+     -
+     - see :doc:`signoff_4`
+     - second draw for review
+
+``route_5``, ``eco_8``, ``final_4`` and ``signoff_4`` are one ``make signoff`` from a clean
+clone with an empty build folder (12 threads), started on ``86109ab`` (the lock with the outline
+goal). The clone was brought forward before the ECO to ``408271b`` (the ECO that keeps the wires),
+again to ``bdc36b6`` when ``eco_7`` had stopped, and to ``a393798`` before the finish, by commits
+that change no input of an earlier stage. Synthesis to detailed route took 65 minutes, and
+``route_5`` is the database of ``route_4`` bit for bit. ``eco_7`` stopped with DRT-1231 and
+``eco_8`` routed clean in 12.7 minutes, keeping the wires of 97.6% of the nets (:doc:`eco_7`).
+``release_1`` is ``signoff run --release`` on the GDS of ``final_4`` with its own ``--out``, and
+``draw_1`` and ``draw_2`` the second draw for review. The record is :doc:`signoff_4`.
 
 ``route_4``, ``eco_5``, ``final_3`` and ``signoff_3`` are one ``make signoff`` from a clean clone
 of ``615bce9`` with an empty build folder (12 threads), the first with repair margins (setup 20 ps,
