@@ -7,11 +7,11 @@ rxv,core_area_um2,19618.8
 rxv,die_area_um2,20855.2
 rxv,excepted_endpoints,23684
 rxv,exceptions,24
-rxv,hold_slack_ns,0.003611
+rxv,hold_slack_ns,0.006171
 rxv,max_delays_ns,2.25
 rxv,period_ns,1
-rxv,power_mw,92.1265
-rxv,setup_slack_ns,0.024212
+rxv,power_mw,92.1239
+rxv,setup_slack_ns,0.023059
 rxv,synth_cells,39925
 rxv,timed_endpoints,50479
-rxv,wire_length_um,414489
+rxv,wire_length_um,414117
