@@ -7,10 +7,12 @@ macros, its three clock trees and its scan chains, and the chip instantiates it
 once for each port. Its ports and their behaviour are given in :doc:`interface`,
 and its structure and budgets in :doc:`specification`.
 
-The views and figures below come from the routed run ``final_3`` and from its
-sign-off run ``signoff_3``, which ended ``SIGNOFF PASS``. Every table names the
-run that made it. Figures that rest on the macros' typical-only models are
-marked as estimates.
+The views and figures below are those of release 1.0, built from commit
+``a393798``. The block was routed in ``route_5``, repaired in the ECO run
+``eco_8`` and finished as ``final_4``. Its sign-off run ``signoff_4`` and the
+release run ``release_1`` on the same GDS both ended ``SIGNOFF PASS`` with the
+same figures. Every table names the run that made it. Figures that rest on the
+macros' typical-only models are marked as estimates.
 
 Hand-off views
 --------------
@@ -21,20 +23,21 @@ Hand-off views
 written in an OpenROAD session of its own, and a session that fails or writes
 an empty file leaves nothing behind.
 
-.. csv-table:: Hand-off views (run ``final_3``)
+.. csv-table:: Hand-off views (run ``final_4``)
    :header: "File", "Contents", "Bytes"
    :widths: 22, 62, 16
 
-   ``rxv_top.gds``, "Layout after fill. The macros are empty cells, because the kit's fake macros have no layout.", "64,699,488"
+   ``rxv_top.gds``, "Layout after fill. The macros are empty cells, because the kit's fake macros have no layout.", "64,605,128"
    ``rxv_top.lef``, "Abstract with the die outline, the signal pins, the M9 supply straps and an obstruction over the whole die on M1 to M9", "404,764"
    ``rxv_top.v``, "Netlist without fill, tap and decap cells", "6,032,992"
    ``rxv_top_pg.v``, "The same netlist with supply pins", "7,529,824"
-   ``rxv_top.spef``, "OpenRCX extraction of the routed wires with the one ASAP7 RC set, used at every corner", "75,410,032"
-   ``rxv_top_ss.lib``, "Timing model at SS (0.63 V, 100 C), func mode", "2,166,176"
-   ``rxv_top_ff.lib``, "Timing model at FF (0.77 V, 0 C), func mode", "2,158,997"
-   ``rxv_top_func.sdc``, "Functional constraints, flat", "1,251,293"
-   ``rxv_top_shift.sdc``, "Shift constraints with ``scan_en`` and ``scan_mode`` held at 1, flat", "1,225,555"
+   ``rxv_top.spef``, "OpenRCX extraction of the routed wires with the one ASAP7 RC set, used at every corner", "75,415,443"
+   ``rxv_top_ss.lib``, "Timing model at SS (0.63 V, 100 C), func mode, without input drivers", "2,166,104"
+   ``rxv_top_ff.lib``, "Timing model at FF (0.77 V, 0 C), func mode, without input drivers", "2,158,977"
+   ``rxv_top_func.sdc``, "Functional constraints, flat", "1,214,555"
+   ``rxv_top_shift.sdc``, "Shift constraints with ``scan_en`` and ``scan_mode`` held at 1, flat", "1,228,381"
    ``rxv_top_pins.txt``, "Pin order, a copy of ``flow/pins/rxv_pins.txt``", "78,941"
+   ``rxv_top_scan_chains.txt``, "Scan chain order, a copy of the stitching step's chain file (see Test)", "541,854"
    ``MANIFEST``, "Run, commit, tree state, tool versions, and the size and source of each view", ""
 
 Each Liberty model is written by OpenSTA's ``write_timing_model`` from the
@@ -51,14 +54,22 @@ chip can read them without the sign-off tool's ``sdc.tcl``. The reference
 registers are the ones chosen in an SS session (see Port timing).
 
 The MANIFEST is rewritten on every call. It names the run given on the command
-line (``make handoff HANDOFF_RUN=final_3``), the commit and whether the tree was
-clean, the versions of OpenROAD, Yosys, KLayout and ``signoff``, and each view's
-size and source. ``check-handoff`` then reads every view back. It compares the
-LEF outline and pins with the database, the pin order with the pin table and
-the MANIFEST sizes with the files, and it fails on an SDC that reads a file or
-is not flat, an FF model that is not faster than SS, and a model written with
-an input driver. On ``final_3`` it passed with 11 files, a die of 129.600 by
-160.920 um and 2,668 ports.
+line (``make handoff HANDOFF_RUN=final_4``), the full commit and whether the tree
+was clean, the versions of OpenROAD, Yosys, KLayout and ``signoff``, and then
+each view with its size in bytes and its source. For release 1.0 it gives:
+
+* run ``final_4``, commit ``a393798933e36e3614b942fd958c8d5e3d3510f2``, tree
+  clean
+* OpenROAD 26Q2, Yosys 0.69, KLayout 0.30.8 and ``signoff`` 1.6d
+* the eleven views of the table above, each with the size given there, and the
+  database, GDS or file that it was written from
+
+``check-handoff`` then reads every view back. It compares the LEF outline and
+pins with the database, the pin order with the pin table, the chain order with
+the database and the MANIFEST sizes with the files, and it fails on an SDC that
+reads a file or is not flat, an FF model that is not faster than SS, and a
+model written with an input driver. On ``final_4`` it passed with 12 files, a
+die of 129.600 by 160.920 um and 2,668 ports.
 
 Pins and layers
 ---------------
@@ -73,7 +84,7 @@ evenly over its span and puts every pin on the nearest free track of its layer.
 M4 pins are 192 x 24 nm at the west and east edges, M5 pins 24 x 192 nm at the
 north and south edges, both on 48 nm tracks.
 
-.. csv-table:: Pin placement (run ``final_3``, read from the final DEF)
+.. csv-table:: Pin placement (run ``final_4``, read from the final DEF)
    :header: "Group", "Ports", "Pins", "Edge", "Position (um)", "Layer", "Pitch (nm)"
    :widths: 10, 34, 7, 8, 21, 7, 13
 
@@ -95,7 +106,7 @@ host fabric's bus continues straight through the block. The pin table gives
 this by construction, because both groups have the same span on opposite edges,
 the same channel rule, the same layer and the same count. We also checked the
 result by reading the pin shapes of ``pt_in`` and ``pt_out`` from the final DEF
-of ``final_3`` and from its hand-off LEF and comparing the x of each pair. In
+of ``final_4`` and from its hand-off LEF and comparing the x of each pair. In
 both, all 576 pairs have exactly the same x, and x ascends with *i*.
 
 Signals use M1 to M7, and M8 and M9 carry the block's power mesh. The LEF
@@ -130,21 +141,21 @@ port, which is about 40 ps at SS. The last column is the mean arrival over all
 of the clock's registers, midway between early and late, from which the port
 budgets count.
 
-.. csv-table:: Clock insertion delay and skew at the port registers in ps (run ``final_3``)
+.. csv-table:: Clock insertion delay and skew at the port registers in ps (run ``final_4``, extraction and reference of ``release_1``)
    :header: "Clock", "Corner", "Registers", "Late min / mean / max", "Late skew", "Early min / mean / max", "Early skew", "Budget reference"
    :widths: 10, 7, 9, 18, 8, 18, 8, 10
 
-   ``clk_core``, SS, "1,994", "251.2 / 272.5 / 299.6", 48.4, "219.4 / 234.4 / 257.8", 38.4, 251.8
-   ``clk_core``, FF, "1,994", "147.2 / 162.0 / 187.5", 40.3, "128.4 / 140.1 / 161.4", 33.0, 148.9
-   ``clk_pt``, SS, "1,152", "175.3 / 222.6 / 233.8", 58.6, "153.9 / 193.5 / 203.6", 49.8, 208.1
-   ``clk_pt``, FF, "1,152", "105.3 / 134.3 / 142.7", 37.4, "92.6 / 117.3 / 124.7", 32.0, 125.8
-   ``clk_reg``, SS, 43, "74.1 / 74.9 / 76.1", 2.0, "64.3 / 64.9 / 65.8", 1.4, 69.9
-   ``clk_reg``, FF, 43, "41.4 / 42.4 / 43.8", 2.4, "36.3 / 37.0 / 38.1", 1.8, 39.8
+   ``clk_core``, SS, "1,994", "250.7 / 271.6 / 298.7", 48.0, "219.2 / 233.5 / 256.8", 37.7, 251.4
+   ``clk_core``, FF, "1,994", "146.7 / 161.4 / 187.0", 40.3, "127.6 / 139.6 / 161.0", 33.5, 148.6
+   ``clk_pt``, SS, "1,152", "172.6 / 220.5 / 231.6", 59.0, "151.4 / 191.5 / 201.2", 49.8, 206.0
+   ``clk_pt``, FF, "1,152", "103.3 / 132.7 / 140.2", 36.8, "90.9 / 115.8 / 122.5", 31.7, 124.3
+   ``clk_reg``, SS, 43, "74.5 / 75.1 / 76.1", 1.6, "64.6 / 65.1 / 65.8", 1.3, 70.2
+   ``clk_reg``, FF, 43, "41.9 / 42.5 / 43.5", 1.6, "36.7 / 37.1 / 37.9", 1.3, 39.9
 
 Sign-off's own port skew check measures the largest distance of a port
-register's arrival from that mean. At SS in run ``signoff_3`` it gave 26.9 ps
-of the allowed 50 ps on ``clk_core``, 43.5 ps of 62.5 ps on ``clk_pt`` and
-1.0 ps of 250 ps on ``clk_reg``. The tool counts its own set of port
+register's arrival from that mean. At SS in run ``release_1`` it gave 26.4 ps
+of the allowed 50 ps on ``clk_core``, 44.0 ps of 62.5 ps on ``clk_pt`` and
+0.8 ps of 250 ps on ``clk_reg``. The tool counts its own set of port
 registers (2,028, 1,154 and 44).
 
 The Liberty models carry the insertion on each clock pin as
@@ -152,16 +163,16 @@ The Liberty models carry the insertion on each clock pin as
 without the input driver, so they are lower than the table above by about the
 driver's delay.
 
-.. csv-table:: Clock tree arcs of the Liberty models in ps, rise / fall (run ``final_3``)
+.. csv-table:: Clock tree arcs of the Liberty models in ps, rise / fall (run ``final_4``)
    :header: "Clock", "SS min", "SS max", "FF min", "FF max"
    :widths: 16, 21, 21, 21, 21
 
-   ``clk_core``, "190.7 / 208.6", "251.0 / 272.0", "119.8 / 124.2", "163.9 / 172.7"
-   ``clk_pt``, "121.8 / 133.2", "186.9 / 199.9", "82.0 / 86.7", "123.4 / 130.3"
-   ``clk_reg``, "48.5 / 56.0", "52.6 / 60.0", "29.5 / 30.2", "32.7 / 33.5"
+   ``clk_core``, "190.6 / 207.6", "253.0 / 274.1", "119.0 / 123.3", "165.3 / 174.2"
+   ``clk_pt``, "119.5 / 130.7", "188.3 / 201.1", "80.2 / 84.6", "124.3 / 131.2"
+   ``clk_reg``, "48.5 / 56.1", "52.4 / 59.8", "29.8 / 30.5", "32.4 / 33.2"
 
 These arcs were read from ``rxv_top_ss.lib`` and ``rxv_top_ff.lib`` in
-``build/handoff/``.
+``build/handoff/`` of ``final_4``.
 
 Port timing
 -----------
@@ -187,10 +198,12 @@ Each budget assumes the following.
   registers (macros left out), midway between the early and the late arrival.
   The constraints give it through ``-reference_pin`` on the register whose
   arrival is nearest that mean, which sign-off's ``sdc.tcl`` chooses in every
-  session for that session's corner. The hand-off SDC files keep the SS choice
-  (``u_stream_delay.g_stage[5].data_reg[201]`` for ``clk_core``,
-  ``u_pt_pipe.stage1_q[250]`` for ``clk_pt`` and
-  ``u_reg_bridge.reg_rdata[13]`` for ``clk_reg``, run ``final_3``).
+  session for that session's corner. The hand-off SDC files keep the SS choice.
+  In ``rxv_top_func.sdc`` of ``final_4`` these are ``u_stream_delay.s1_data[52]``
+  for ``clk_core``, ``u_pt_pipe.stage1_q[250]`` for ``clk_pt`` and
+  ``u_reg_bridge.reg_rdata[15]`` for ``clk_reg``. ``rxv_top_shift.sdc`` is
+  resolved with the shift mode's own arrivals and takes
+  ``u_ctx_store.qp_valid[174]`` for ``clk_core``, and the same two others.
 * Every input is driven by a ``BUFx4_ASAP7_75t_L``, and every port carries a
   5 fF load.
 * The minimum input and output delays are 0. Hold inside the block is
@@ -205,38 +218,41 @@ delay of one period of the fastest clock they reach (1,000 ps, and 1,250 ps for
 ``rst_pt_n``), with no hold check. ``scan_en`` and ``scan_mode`` are static in
 func mode and bounded to 1,000 ps in the same way.
 
-.. csv-table:: Worst slack in ps, both modes (run ``signoff_3``, estimates where a path passes a macro)
+.. csv-table:: Worst slack in ps, both modes (run ``release_1``, estimates where a path passes a macro)
    :header: "Mode", "Corner", "Setup", "Hold"
    :widths: 25, 25, 25, 25
 
-   func, SS, +24.2, +12.8
-   func, TT, +109.5, +10.6
-   func, FF, +153.0, +3.6
-   shift, SS, +807.6, +12.8
-   shift, TT, +868.2, +10.6
-   shift, FF, +901.4, +3.6
+   func, SS, +23.1, +13.3
+   func, TT, +114.1, +13.3
+   func, FF, +157.7, +6.2
+   shift, SS, +813.7, +13.3
+   shift, TT, +872.1, +13.3
+   shift, FF, +904.0, +6.2
 
-The worst setup path ends at a port (``_63795_/QN`` to ``desc_data[50]``), and
-the worst hold path at FF starts at one (``ctx_data[161]`` to
-``u_ctx_store.held_hot[33]``). Hold is met everywhere, but the flow repairs
-hold to a 10 ps margin, and at FF nine input paths keep less than that. The
-outputs keep at least +33.4 ps at FF (``tx_data[187]``). The table is from
-``make report-port-hold`` on the timing tables of ``signoff_3``, and func and
-shift give the same list.
+TNS is 0 in every mode and corner. The worst setup path ends at a port
+(``_63794_/QN`` to ``desc_data[9]``). The worst hold path at FF is inside the
+block, a scan hop from ``u_rc_check.record_s5[133]`` to the SI pin of
+``u_rc_check.record_s5[131]`` at +6.2 ps. Hold is met everywhere, but the flow
+repairs hold to a 10 ps margin, and at FF 27 endpoints keep less than that. Two
+of them are reached from an input, listed below, and the other 25 are internal.
+The outputs keep at least +32.3 ps at FF (``tx_data[187]``). The table is from
+``make report-port-hold`` on the timing tables of ``release_1``, and func and
+shift give the same list. In ``signoff_3`` nine inputs were under the margin,
+the worst at +3.6 ps on ``ctx_data[161]``.
 
-.. csv-table:: Input paths under the 10 ps hold margin at FF (run ``signoff_3``)
+.. csv-table:: Input paths under the 10 ps hold margin at FF (run ``release_1``)
    :header: "Port", "Endpoint", "Hold slack (ps)"
    :widths: 22, 58, 20
 
-   ``ctx_data[161]``, ``u_ctx_store.held_hot[33]``, +3.6
-   ``pt_in[47]``, ``u_pt_pipe.stage1_q[47]``, +4.8
-   ``pt_in[49]``, ``u_pt_pipe.stage1_q[49]``, +5.3
-   ``pt_in[58]``, ``u_pt_pipe.stage1_q[58]``, +6.2
-   ``pt_in[124]``, ``u_pt_pipe.stage1_q[124]``, +6.3
-   ``pt_in[94]``, ``u_pt_pipe.stage1_q[94]``, +6.3
-   ``ctx_data[144]``, ``u_ctx_store.held_hot[16]``, +6.5
-   ``scan_in[1]``, ``u_rx_ingress.s0_data[349]`` (SI), +8.1
-   ``pt_in[31]``, ``u_pt_pipe.stage1_q[31]``, +10.0
+   ``pt_in[306]``, ``u_pt_pipe.stage1_q[306]``, +8.3
+   ``scan_in[17]``, ``u_stream_delay.g_stage[3].data_reg[30]`` (SI), +9.4
+
+The ECO repaired every endpoint to the margin in its own extracted view, and
+neither path's nets changed in it. The router, though, also changed the wires
+of 35 clock nets that the ECO had not listed, among them the roots of
+``clk_core`` and ``clk_pt``. The clocks' mean arrival at FF moved with them,
+and so did the budgets that count from it, which is the likely cause. No
+second repair on the final extraction was run for this release.
 
 The Liberty models give every synchronous input a setup and a hold constraint
 to its clock pin, and every output a clock-to-output table over loads of 1.44
@@ -245,24 +261,25 @@ is inside them. A positive hold constraint is the time an input must stay after
 the clock edge at the block's pin. Of the bits of each interface, the largest
 constraints and the range of clock-to-output at 5 fF are given below.
 
-.. csv-table:: Port arcs of the Liberty models in ps (run ``final_3``)
+.. csv-table:: Port arcs of the Liberty models in ps (run ``final_4``)
    :header: "Ports", "SS setup", "SS hold", "FF setup", "FF hold", "SS clock to output", "FF clock to output"
    :widths: 22, 11, 11, 11, 11, 17, 17
 
-   "``rx_*``", 43.2, 140.2, 8.1, 95.3, "", ""
-   "``ctx_*`` inputs", 114.7, 169.5, 71.0, 110.1, "", ""
-   ``desc_ready``, 136.5, 120.7, 76.9, 86.9, "", ""
-   ``pt_in``, -14.0, 136.7, 2.8, 92.4, "", ""
-   "``reg_*`` inputs", 276.3, 4.1, 145.4, 7.2, "", ""
-   ``tx_data``, "", "", "", "", "314.5 to 382.0", "184.0 to 218.2"
-   ``desc_data``, "", "", "", "", "583.4 to 641.9", "338.4 to 437.9"
-   ``ctx_ready``, "", "", "", "", 468.9, 267.1
-   ``pt_out``, "", "", "", "", "267.6 to 320.6", "161.7 to 192.6"
-   ``reg_rdata``, "", "", "", "", "156.1 to 185.0", "85.2 to 98.6"
+   "``rx_*``", 35.8, 139.0, 4.0, 96.7, "", ""
+   "``ctx_*`` inputs", 115.4, 159.2, 70.8, 100.8, "", ""
+   ``desc_ready``, 139.4, 120.1, 81.3, 86.4, "", ""
+   ``pt_in``, -11.9, 129.7, 4.4, 86.3, "", ""
+   "``reg_*`` inputs", 275.9, 4.2, 145.0, 7.2, "", ""
+   ``tx_data``, "", "", "", "", "314.7 to 384.7", "183.7 to 218.6"
+   ``desc_data``, "", "", "", "", "586.7 to 642.7", "342.3 to 432.2"
+   ``ctx_ready``, "", "", "", "", 458.5, 261.7
+   ``pt_out``, "", "", "", "", "265.2 to 319.8", "159.8 to 191.3"
+   ``reg_rdata``, "", "", "", "", "156.3 to 180.7", "85.3 to 96.5"
 
 The setup and hold constraints were read from ``rxv_top_ss.lib`` and
-``rxv_top_ff.lib`` in ``build/handoff/``, the larger of rise and fall for each
-bit.
+``rxv_top_ff.lib`` in ``build/handoff/`` of ``final_4``, the larger of rise and
+fall for each bit, and so was the clock-to-output, the larger of rise and fall
+interpolated at 5 fF.
 
 Power
 -----
@@ -274,13 +291,13 @@ tool's power table. The sign-off tool adds the specification's macro power
 22 mW in all) on top of the Liberty power of the kit's macro models. Both rest
 on typical-only models, so the macro figures and the total are estimates.
 
-.. csv-table:: Power at TT on the workload (run ``signoff_3``, estimate)
+.. csv-table:: Power at TT on the workload (run ``release_1``, estimate)
    :header: "Group", "Cells", "mW", "Share"
    :widths: 46, 18, 18, 18
 
    "Macros, Liberty power of the kit's models", 8, 33.5, 36.3%
    "Macros, added from the specification", "", 22.0, 23.9%
-   Flops, "9,338", 15.8, 17.2%
+   Flops, "9,338", 15.8, 17.1%
    "Clock tree and clock gates", "1,744", 10.4, 11.3%
    Other logic, "32,755", 9.1, 9.8%
    Hold buffers, "6,048", 1.4, 1.6%
@@ -304,7 +321,7 @@ power-sources`` run again and the sign-off IR check repeated.
 ``make power-sources`` writes the feed points, 2 um apart along each strap
 within a pad, into ``signoff/rxv.power.toml``.
 
-.. csv-table:: Static IR drop at 92.1 mW (run ``signoff_3``, estimate)
+.. csv-table:: Static IR drop at 92.1 mW (run ``release_1``, estimate)
    :header: "Rail", "Drop", "Worst at", "Left of 21 mV"
    :widths: 16, 28, 32, 24
 
@@ -315,8 +332,8 @@ The specification's limit is 3% of 0.7 V (21 mV) on each rail. In a hierarchy
 the drops of the levels add, and the block's drop is measured from the bumps.
 The chip's grid, bumps and package above the feed points therefore have what
 the block leaves of the limit, 5.6 mV on VDD and 8.0 mV on VSS in run
-``signoff_3``. The VSS figure is from sign-off's report of that run
-(``build/signoff/rxv/report.json``).
+``release_1``. The VSS figure is from sign-off's report of that run
+(``build/signoff/rxv.release/report.json``).
 
 Neighbouring units
 ------------------
@@ -381,8 +398,8 @@ through its test enable, and ``scan_mode`` holds the synchronized resets
 inactive. The flow's own shift timing leaves ``scan_en`` free instead, because
 an ASAP7 clock gate with its test enable held at 1 passes no edge in OpenSTA
 and hold behind it would then go unrepaired. That check (``make
-check-shift-hold``) met setup and hold at SS and FF on ``final_3`` (hold
-+12.8 ps at SS and +3.6 ps at FF), with all 9,338 scan flops clocked.
+check-shift-hold``) met setup and hold at SS and FF on ``final_4`` (hold
++13.3 ps at SS and +6.2 ps at FF), with all 9,338 scan flops clocked.
 Sign-off and the hand-off shift SDC hold both pins at 1.
 
 The chains are stitched once, after global placement, by location, with at most
@@ -391,7 +408,7 @@ is needed. Chain *i* runs from ``scan_in[i]`` to ``scan_out[i]``. The ASAP7
 scan flop (SDFH) has only an inverting output, so every stage inverts, and a
 chain of odd length delivers its input inverted at ``scan_out``.
 
-.. csv-table:: Scan chains (run ``final_3``)
+.. csv-table:: Scan chains (run ``final_4``)
    :header: "Chain", "Clock", "Flops", "Inverts"
    :widths: 25, 25, 25, 25
 
@@ -425,7 +442,7 @@ chain of odd length delivers its input inverted at ``scan_out``.
    27, ``clk_reg``, 49, yes
    All, "", "9,338", ""
 
-The lengths are from the chain order file of the build of ``final_3``. The
+The lengths are from the chain order file of the build of ``final_4``. The
 stitching step writes it as
 ``build/flow/results/asap7/rxv/base/scan_chains.txt``, one line a flop with the
 chain, its clock, the flop's position (0 next to ``scan_in``) and the instance
@@ -433,7 +450,7 @@ name. ``make handoff`` copies it into the hand-off folder as
 ``rxv_top_scan_chains.txt``, and the view check confirms that each chain
 counts up from 0 and that every flop is in the database. ``make
 check-scan-shift`` traced the same 28 chains and 9,338 flops on the final
-database of ``final_3`` and shifted a pattern through every chain in
+database of ``final_4`` and shifted a pattern through every chain in
 simulation.
 
 In func mode each scan port is timed against the clock of its own chain with
@@ -446,8 +463,9 @@ Known limits
    :header: "Limit", "Figure", "Run"
    :widths: 30, 55, 15
 
-   "Macro timing and power rest on typical-only views, so they are estimates", "Macro delays derated by 10%. 55.5 of 92.1 mW are in the macros, 22.0 mW of it added from the specification", ``signoff_3``
-   "Equivalence is not a full proof", "68 of 30,157 compare points (the ``u_icrc_check`` accumulator and term registers) rest on 20,000 random cycles. Compared with ``scan_en`` and ``scan_mode`` at 0, and the 28 ``scan_out`` ports not compared", ``signoff_3``
-   "DRC ran on sampled windows", "258 rules on 45 of the die's 221 windows, 0 judged markers, and 29,153 markers in the 18 rules that stock blocks break too", ``signoff_3``
-   "Pass-through flops are not fenced into the edge bands", "Both stages sit mid-die at y 70 to 140 um over x 44 to 124 um, not in the 8.1 um bands at the south and north edges. The budgets are met, but the wires to the pins are longer than planned", ``final_3``
-   "Hold at FF on ``ctx_data`` inputs under the flow's 10 ps margin", "+3.6 ps on ``ctx_data[161]``, the block's worst hold, and +6.5 ps on ``ctx_data[144]``. Six ``pt_in`` bits and ``scan_in[1]`` are under the margin too (see Port timing)", ``signoff_3``
+   "Macro timing and power rest on typical-only views, so they are estimates", "Macro delays derated by 10%. 55.5 of 92.1 mW are in the macros, 33.5 mW from the kit's models and 22.0 mW added on top by sign-off from the specification", ``release_1``
+   "Hold at FF under the flow's 10 ps margin at 27 endpoints", "Worst +6.2 ps on the scan hop to ``u_rc_check.record_s5[131]``, and +8.3 ps on ``pt_in[306]`` and +9.4 ps on ``scan_in[17]`` (see Port timing). The router changed 35 clock nets that the ECO had not listed, and no second repair run followed. None misses", ``release_1``
+   "Pass-through flops are not fenced into the edge bands", "Both stages sit mid-die at y 73 to 138 um over x 40 to 127 um, not in the 8.1 um bands at the south and north edges. The budgets are met, but the wires to the pins are longer than planned", ``final_4``
+   "Equivalence is not a full proof", "68 of 30,157 compare points (the ``u_icrc_check`` accumulator and term registers) rest on 20,000 random cycles. Compared with ``scan_en`` and ``scan_mode`` at 0, and the 28 ``scan_out`` ports not compared", ``release_1``
+   "DRC ran on sampled windows", "258 rules on three draws of 45 of the die's 221 windows, 0 judged markers in each. The stock-block rules gave 29,145 markers in 18 rules in ``release_1``, and 29,442 and 30,303 markers in 19 rules in the draws with seeds 1 and 2", "``release_1``, ``draw_1``, ``draw_2``"
+   "The ECO falls back to a whole re-route", "A detailed route that stops with DRT-1231 leaves only the whole re-route of every net. The incremental ECO now also routes again the nets whose wire is split on one of their own pins (150 in ``route_5``), so ``eco_8`` needed no fallback. A split on a net that the ECO itself creates is not covered (run record eco_7 and eco_8, section Fix)", ``eco_8``
