@@ -345,7 +345,7 @@ area. It is fixed at RTL freeze: the die is 129.60 x 160.92 um
   channels. The floorplan keeps an 8.1 um band free of macros along the
   south and north edges for stage 1 and stage 2. The flow does not fence the
   flops into the bands, and the placer puts both stages nearer the middle (in
-  run ``final_3`` at y 70 to 140 um over x 44 to 124 um). The budgets are met
+  run ``final_4`` at y 73 to 138 um over x 40 to 127 um). The budgets are met
   there too, but the wires between the stages and the pins are longer than
   planned. The wires run on M5 and M7, which the macros leave free, and the
   512-bit stream runs on M4 and M6, so the two buses cross on orthogonal
