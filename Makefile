@@ -23,3 +23,4 @@ include scripts/clock_tree.mk
 include scripts/area_power.mk
 include signoff/signoff.mk
 include flow/handoff.mk
+include flow/ecn.mk
