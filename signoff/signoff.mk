@@ -13,7 +13,7 @@ signoff-record:
 	signoff run signoff/rxv.toml -j $(SIGNOFF_CORES) --record --out build/signoff/rxv
 
 # CI
-CI_STEPS := signoff-function bench-macros flow-withdrawn-selftest flow-ci check-x-after-reset checks-selftest handoff-selftest
+CI_STEPS := signoff-function ecn-signoff-function bench-macros flow-withdrawn-selftest flow-ci check-x-after-reset checks-selftest handoff-selftest
 
 .PHONY: ci
 ci:

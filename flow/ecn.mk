@@ -1,0 +1,113 @@
+# Release 1.1: the ECN change as an ECO on the routed database of release 1.0.
+# The patches in eco/ go on a copy of the sources, so the RTL and scripts of 1.0 stay as they are.
+
+ECN_SRC     := build/ecn/src
+ECN_PATCHES := eco/ecn_rtl.patch $(wildcard eco/ecn_bench.patch)
+ECN_DESIGN  := build/ecn/design.json
+ECN_RTL      = $(addprefix $(ECN_SRC)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
+ECN_RESULTS := $(RXV_WORK)/results/asap7/rxv/ecn
+ECN_LOGS    := $(RXV_WORK)/logs/asap7/rxv/ecn
+ECN_ORFS     = $(RXV_ORFS) FLOW_VARIANT=ecn
+
+# PATCHED SOURCES
+# design.json of the copy names the patched files from the project's root, as sign-off reads it.
+$(ECN_DESIGN): $(ECN_PATCHES) design.json $(wildcard rtl/*.sv tb/*.sv)
+	rm -rf $(ECN_SRC)
+	mkdir -p $(ECN_SRC)
+	cp -r rtl tb design.json $(ECN_SRC)/
+	for patch in $(ECN_PATCHES); do patch -s -p1 -d $(ECN_SRC) --no-backup-if-mismatch < $$patch || exit 1; done
+	python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); prefix = sys.argv[2] + "/"; \
+	  d["files"] = [prefix + f for f in d["files"]]; d["bench"]["files"] = [prefix + f for f in d["bench"]["files"]]; \
+	  d["model"] = prefix + d["model"]; json.dump(d, open(sys.argv[3], "w"), indent=2)' $(ECN_SRC)/design.json $(ECN_SRC) $@
+
+.PHONY: ecn-src ecn-synth
+ecn-src: $(ECN_DESIGN)
+
+# SYNTHESIS OF THE PATCHED RTL
+# The same flow settings as release 1.0. This netlist is what the ECO copies its new logic from, and
+# what sign-off proves the ECO's netlist against.
+$(ECN_RESULTS)/1_2_yosys.v: $(ECN_DESIGN) flow/config.mk | flow-tech
+	$(ECN_ORFS) RXV_VERILOG_FILES="$(abspath $(ECN_RTL))" synth
+
+ecn-synth: $(ECN_RESULTS)/1_2_yosys.v
+
+# ECO
+# It starts from the final database of release 1.0, which make builds when it is missing, and writes
+# the route result of the variant ecn.
+ECN_START   := $(RXV_ECO_RESULTS)/6_final.odb
+ECN_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+ECN_LIBS     = $(sort $(wildcard $(foreach group,SIMPLE AO OA INVBUF,$(foreach vt,LVT SLVT,$(ECN_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib.gz)))) \
+               $(ECN_LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib $(ECN_LIB_DIR)/asap7sc7p5t_SEQ_SLVT_SS_nldm_220123.lib \
+               $(ECN_LIB_DIR)/fakeram_256x64.lib $(ECN_LIB_DIR)/fakeregfile_128x64.lib
+ECN_ENV = RXV_ROOT=$(RXV_ROOT) RXV_ECN_SYNTH=$(ECN_RESULTS)/1_2_yosys.v RXV_ECN_LIBS="$(ECN_LIBS)" \
+  RXV_BASE_CHAINS=$(RXV_RESULTS)/scan_chains.txt RXV_ECO_SETUP_MARGIN=$(RXV_ECO_SETUP_MARGIN) \
+  RXV_ECO_SLEW_MARGIN=$(RXV_ECO_SLEW_MARGIN)
+ECN_STAGES := flow/stages/eco_ecn.tcl flow/stages/eco_ecn_hold.tcl flow/stages/eco_common.tcl flow/scripts/eco_patch.py
+
+$(ECN_START):
+	$(MAKE) --no-print-directory finish
+
+# Patch, placement, clocks, scan, repair and route on the start's extracted wires.
+$(ECN_RESULTS)/5_5_ecn_routed.odb: $(ECN_RESULTS)/1_2_yosys.v $(ECN_START) $(ECN_STAGES)
+	mkdir -p $(ECN_LOGS) $(RXV_WORK)/reports/asap7/rxv/ecn
+	cp $(RXV_ECO_RESULTS)/6_final.odb $(ECN_RESULTS)/5_5_ecn_in.odb
+	cp $(RXV_ECO_RESULTS)/6_final.sdc $(ECN_RESULTS)/5_5_ecn_in.sdc
+	$(ECN_ENV) RXV_ECN_SPEF=$(RXV_ECO_RESULTS)/6_final.spef \
+	  $(ECN_ORFS) run RUN_SCRIPT=$(RXV_ROOT)/flow/stages/eco_ecn.tcl RUN_LOG_NAME_STEM=5_5_ecn > /dev/null \
+	  || { grep -E '^ECN|ERROR' $(ECN_LOGS)/5_5_ecn.log | tail -20; exit 1; }
+	@grep -hE '^ECN|^eco_patch' $(ECN_LOGS)/5_5_ecn.log
+
+# A second hold round on the ECO's own extracted wires, where its route took margin away.
+$(ECN_RESULTS)/5_route.odb: $(ECN_RESULTS)/5_5_ecn_routed.odb
+	RXV_ODB=$< RXV_SPEF=$(ECN_RESULTS)/5_6_ecn_in.spef \
+	  $(RXV_OPENROAD) $(RXV_ROOT)/flow/scripts/extract_spef.tcl > $(ECN_LOGS)/5_6_ecn_extract.log 2>&1
+	$(ECN_ENV) RXV_ECN_SPEF=$(ECN_RESULTS)/5_6_ecn_in.spef \
+	  $(ECN_ORFS) run RUN_SCRIPT=$(RXV_ROOT)/flow/stages/eco_ecn_hold.tcl RUN_LOG_NAME_STEM=5_6_ecn_hold > /dev/null \
+	  || { grep -E '^ECN|ERROR' $(ECN_LOGS)/5_6_ecn_hold.log | tail -20; exit 1; }
+	@grep -hE '^ECN' $(ECN_LOGS)/5_6_ecn_hold.log
+
+# FINISH
+.PHONY: ecn-eco ecn-finish
+ecn-eco: $(ECN_RESULTS)/5_route.odb
+
+ecn-finish: ecn-eco
+	$(ECN_ORFS) do-finish
+	$(ECN_ORFS) do-gds
+
+# CHECKS OF THE ECO DATABASE
+# The project's own checks, on the ECO's final database and the patched RTL, in a folder of their own.
+ECN_FINAL  := $(ECN_RESULTS)/6_final.odb
+ECN_CHECKS := build/checks-ecn
+
+.PHONY: ecn-checks ecn-handoff ecn-signoff-function ecn-signoff-full ecn
+ecn-checks: ecn-src
+	@failed=0; \
+	$(MAKE) --no-print-directory check-slvt SLVT_DB=$(ECN_FINAL) CHECKS_BUILD=$(ECN_CHECKS) || failed=1; \
+	$(MAKE) --no-print-directory check-scan-shift SCAN_DB=$(ECN_FINAL) CHECKS_BUILD=$(ECN_CHECKS) || failed=1; \
+	XCHECK_ROOT=$(ECN_SRC) $(MAKE) --no-print-directory check-x-after-reset CHECKS_BUILD=$(ECN_CHECKS) || failed=1; \
+	$(MAKE) --no-print-directory check-shift-hold SHIFT_DB=$(ECN_RESULTS)/5_route.odb CHECKS_BUILD=$(ECN_CHECKS) || failed=1; \
+	exit $$failed
+
+# HAND-OFF VIEWS OF RELEASE 1.1
+ecn-handoff:
+	$(MAKE) --no-print-directory handoff HANDOFF_OUT=build/handoff-ecn HANDOFF_ODB=$(ECN_FINAL) \
+	  HANDOFF_CHAINS=$(ECN_RESULTS)/scan_chains.txt
+
+# SIGN-OFF OF RELEASE 1.1
+ecn-signoff-function: ecn-src
+	signoff run signoff/rxv_ecn.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff/rxv_ecn.function
+
+ecn-signoff-full: ecn-src
+	signoff run signoff/rxv_ecn.toml -j $(SIGNOFF_CORES) --out build/signoff/rxv_ecn
+
+# The ECO to GDS, then its sign-off, the project's checks and its hand-off views.
+ECN_SIGNOFF_STEPS := ecn-checks ecn-signoff-full ecn-handoff
+
+ecn: ecn-finish
+	@passed=0; failed=0; \
+	for step in $(ECN_SIGNOFF_STEPS); do \
+	  echo "=== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "=== $$step FAILED"; fi; \
+	done; \
+	echo "ecn: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
