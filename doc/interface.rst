@@ -133,7 +133,8 @@ Ports
    * - ``reg_rdata[31:0]``
      - out
      - reg
-     - Read data while ``reg_ack`` is high, zero otherwise
+     - Read data while ``reg_ack`` acknowledges a read, zero in every other
+       cycle, the acknowledge of a write included
    * - ``pt_in[575:0]``
      - in
      - pt
@@ -642,12 +643,17 @@ until it is loaded again.
 
 While a domain is in reset its ports accept nothing. ``tx_valid``,
 ``desc_valid`` and ``ctx_ready`` are low during a core reset, beats on
-``rx_*`` are dropped, and ``reg_ack`` is low during a register reset. A packet
+``rx_*`` are dropped, and ``reg_ack`` is low during either reset. A packet
 that was open when the core reset began is lost, and its later segments are
 idle or orphan ends. A register access that is in flight when either reset
 begins is abandoned. If the requester still holds ``reg_req``, the access is
 served once both domains are out of reset. An access that arrives while the
 core domain is in reset waits until it leaves reset.
+
+A core reset clears the register side on ``clk_reg`` edges, so the register
+port counts its third edge and *E0* on ``clk_reg``. If the requester lets go of
+``reg_req`` once either reset holds ``reg_ack`` low, the abandoned access is
+not served after the reset and gets no acknowledge.
 
 With ``scan_mode`` high the synchronized resets are held inactive.
 
