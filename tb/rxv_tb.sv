@@ -205,6 +205,7 @@ module rxv_tb;
   reset_tracker core_track = new();
   reset_tracker pt_track = new();
   reset_tracker reg_track = new();
+  reset_tracker core_in_reg_track = new();   // rst_core_n sampled by clk_reg, which resets the register side
   int core_edge = 0;
 
   function automatic int phase_of(reset_tracker t);
@@ -219,8 +220,10 @@ module rxv_tb;
   always @(posedge clk_pt)
     pt_track.sample(rst_pt_n === 1'b1 || scan_mode === 1'b1);
 
-  always @(posedge clk_reg)
+  always @(posedge clk_reg) begin
     reg_track.sample(rst_reg_n === 1'b1 || scan_mode === 1'b1);
+    core_in_reg_track.sample(rst_core_n === 1'b1 || scan_mode === 1'b1);
+  end
 
   // Reset changes land a quarter period after a rising edge of their domain.
   task automatic set_core_reset(logic value);
@@ -896,6 +899,8 @@ module rxv_tb;
 
   function automatic void finish_write(reg_op op);
     int slots[$];
+    if (op.rdata != 0)
+      fail($sformatf("write to %h acknowledged with reg_rdata %h", op.addr, op.rdata));
     if (op.addr >= ADDR_COUNTER0 && op.addr < ADDR_COUNTER0 + 64 && op.addr[1:0] == 0) begin
       int index = (op.addr - ADDR_COUNTER0) / 4;
       bit [31:0] bases[$];
@@ -926,6 +931,8 @@ module rxv_tb;
       reg_active.reset_seen = 1;
 
     // outputs
+    if (!finishing && phase_of(core_in_reg_track) == RESETVAL && (reg_ack !== 1'b0 || reg_rdata !== '0))
+      fail("reg_ack or reg_rdata not zero while a core reset holds the register side");
     if (!finishing) begin
       if (phase == RESETVAL) begin
         if (reg_ack !== 1'b0 || reg_rdata !== '0)
@@ -970,7 +977,8 @@ module rxv_tb;
       reg_wait = 0;
 
     // requester
-    if (reg_active != null && reg_active.drop_on_reset && phase != NORMAL) begin
+    if (reg_active != null && reg_active.drop_on_reset
+        && (phase != NORMAL || phase_of(core_in_reg_track) == RESETVAL)) begin
       reg_active.done = 1;
       if (reg_active.write)
         finish_write(reg_active);
@@ -2122,6 +2130,38 @@ module rxv_tb;
       wait_room(30);
     end
     drain();
+
+    loads_beside_neighbours();
+  endtask
+
+  // LOAD BESIDE A NEIGHBOUR QP
+  // Full-rate headers on one QP hold a load of the QP whose number differs only in one bit, for every bit and both
+  // ways round. The load must leave the traffic untouched, however closely the two numbers match.
+  task automatic loads_beside_neighbours();
+    bubble_percent = 0;
+    idle_beat_percent = 0;
+    ready_mode = READY_HIGH;
+    for (int bit_index = 0; bit_index < 9; bit_index++) begin
+      for (int side = 0; side < 2; side++) begin
+        int loaded = (9'h1C6 & ~(1 << bit_index)) | (side << bit_index);
+        int busy = loaded ^ (1 << bit_index);
+        queue_load(busy, random_context(1));
+        wait_loads();
+        for (int i = 0; i < 16; i++) begin
+          packet_t p = packet_default(SEND_ONLY, busy, stim.gen_psn[busy]++, 20);
+          void'(send(p, 0, V_PASS));
+        end
+        wait_core(4);
+        queue_load(loaded, random_context(1));
+        wait_room(0);
+        wait_loads();
+        if (bit_index > 0 && store.written_at[loaded] - store.accepted_at[loaded] < 8)
+          fail($sformatf("bench stimulus: load of QP %0d was held for only %0d cycles beside QP %0d", loaded,
+                         store.written_at[loaded] - store.accepted_at[loaded], busy));
+        drain();
+      end
+    end
+    $display("- loads beside full-rate traffic on QPs one bit apart checked");
   endtask
 
   // A QP can take a new load once no packet that met its last load is still waiting for a verdict.
@@ -2490,6 +2530,12 @@ module rxv_tb;
     end
     for (int offset = 0; offset < 24; offset++) begin
       reset_in_transfer(1, offset, offset % 4 == 3);
+      reg_read(ADDR_COUNTER0 + 4 * C_PACKETS);
+    end
+
+    // the same with the requester letting go of reg_req once the core reset holds the register side
+    for (int offset = 0; offset < 24; offset += 2) begin
+      reset_in_transfer(1, offset, offset % 4 == 2, 1);
       reg_read(ADDR_COUNTER0 + 4 * C_PACKETS);
     end
     random_start(100);
