@@ -35,16 +35,20 @@ Runs
    * - ``test=loads``
      - Loads back to back, a load to a QP under full-rate traffic, half-rate
        traffic with loads on the same banks, loads against lookups and
-       write-backs
+       write-backs, and a load held by full-rate traffic on a QP whose number
+       differs from its own in one bit, for each of the nine bits
    * - ``test=queue``
      - A full descriptor queue with ``desc_ready`` low and random
    * - ``test=registers``
      - Every counter, clear on write, ``ID``, ``PARAMS``, ``STATUS`` and an
-       unmapped address
+       unmapped address. Every write must be acknowledged with
+       ``reg_rdata`` zero.
    * - ``test=reset``, ``test=reset_min``
      - Each reset alone in mid-traffic, an access in the first cycle after
-       each reset, the minimum lengths alone and together, and a register
-       reset in each cycle of a register transfer
+       each reset, the minimum lengths alone and together, and a reset of
+       either domain in each cycle of a register transfer, with the requester
+       holding ``reg_req`` or letting go of it once the reset holds
+       ``reg_ack`` low
    * - ``test=random`` (two seeds)
      - Random traffic, loads and register accesses
 
@@ -87,7 +91,9 @@ Results
 The figures come from ``signoff run --only design,bench``, ``--only coverage``
 and ``--only mutants`` (each with ``-j 2``) on the working tree with the access
 check, and from ``make bench-macros``. The lock check was not part of these
-runs.
+runs. The two draws for review were run again with ``--seed 1`` and
+``--seed 2`` (``-j 4``) after the tests for their survivors were added, and
+with them the default draw, ``design,bench`` and ``coverage``.
 
 .. list-table::
    :header-rows: 1
@@ -111,6 +117,12 @@ runs.
    * - Mutants caught
      - 26 of 30 and 14 of 20
      - 30 of 30 and 17 of 20, passed
+   * - Mutants caught, ``--seed 1``
+     - 26 of 30 and 14 of 20
+     - 29 of 30 and 19 of 20, passed (28 and 19 before)
+   * - Mutants caught, ``--seed 2``
+     - 26 of 30 and 14 of 20
+     - 29 of 30 and 19 of 20, passed (28 and 18 before)
    * - Macro accesses (``make bench-macros``)
      - every macro equal to the model
      - 12 of 12 runs, and the case patch fails 12 of 12
@@ -142,18 +154,80 @@ changes a port.
   in every run.
 
 Sign-off's second draw for review (runs ``draw_1`` and ``draw_2``, seeds 1 and
-2) made other mutants and left seven more survivors, which no test of ours
-kills yet. They stay listed as misses of the bench until a test catches them
-or a study shows that no port can see them:
+2) made other mutants and left seven more survivors. Three of them break a
+port rule, and the bench now checks that rule. Each is planted by a case
+patch that ``make bench-mutations`` must see caught.
 
-* seed 1: the clock of ``u_stream_delay.g_stage[1].u_gate`` inverted at the
-  write clock of ``u_hot_b1``, a bit of the hot bank 0 read address stuck at 0
-  in the S3 stale compare, and the core reset stuck at 0 as the clear of
-  ``u_icrc_check.s1_valid``.
-* seed 2: ``~reg_write`` stuck at 1 in the ID register read, the QP compare
-  of the forwarding table stuck at 0 in its clear on a hot write,
-  ``~access_q`` stuck at 1 in the bridge's access start, and ``scan_mode``
-  stuck at 1 in the bridge's core reset synchronizer.
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 38 20
+
+   * - Mutant
+     - Change
+     - Rule and test
+     - Case patch
+   * - seed 1, 19
+     - A bit of the hot bank 0 read address, which is QP bit 4, stuck at 0 in
+       the S3 stale compare. A packet on a QP that differs from a held load's
+       QP only in bit 4 gets ``CONTEXT_CHANGED``.
+     - A load affects only packets of its own QP (:doc:`interface`, Context
+       load). ``test=loads`` holds a load beside full-rate traffic on a QP
+       one bit apart, for every bit and both ways round.
+     - ``mutant_stale_compare_without_bit4``
+   * - seed 2, 17
+     - ``~reg_write`` stuck at 1 in the ``ID`` decode. A write to ``ID`` is
+       acknowledged with the ``ID`` value on ``reg_rdata``.
+     - ``reg_rdata`` is zero with a write's acknowledge (:doc:`interface`,
+       Ports). ``test=registers`` writes ``ID``.
+     - ``mutant_id_read_on_write``
+   * - seed 2, 102
+     - ``scan_mode`` stuck at 1 in the bridge's core reset synchronizer, so a
+       core reset leaves the register side running. A request that the
+       requester let go of during the reset is served after it, with a
+       ``reg_ack`` while ``reg_req`` is low.
+     - An abandoned access whose requester has let go is not served
+       (:doc:`interface`, Resets). ``test=reset_min`` repeats the core reset
+       in each cycle of a register transfer with the requester letting go.
+     - ``mutant_core_reset_spares_register_side``
+
+The other four change no port under any stimulus that :doc:`interface`
+allows, and three of them under no stimulus at all. We applied each by hand
+to a copy of the RTL (14 on all four hot banks), and all 12 runs passed on
+each.
+
+* Seed 1, 14: the write clock of ``u_hot_b1`` inverted, so hot bank 1 is
+  written half a cycle early. Only a read of the same word in the same cycle
+  can see that, and hot bank and word together are the whole QP number. The
+  read is therefore a lookup of the QP being written. A write-back in that
+  cycle is also forwarded to the lookup's packet at S5, and the forwarded
+  state takes priority over the read data. A load's hot write in that cycle
+  means the load is held, so the packet gets ``CONTEXT_CHANGED``. In both
+  cases the read data is not used.
+* Seed 2, 29: the QP compare stuck at 0 in the forwarding table's clear on a
+  load's hot write, so no entry is cleared. The entries that the clear
+  removes hold write-backs of the loaded QP one and two cycles before the hot
+  write. An entry is read at S5 only by packets whose lookup came at or
+  before its write-back, and which reach S6 after the hot write. Their
+  cycles from S2 to S6 include the hot write, in which the load is held, so
+  each gets ``CONTEXT_CHANGED`` whatever the entry holds. ``test=loads``
+  runs the hazard (a load to a QP under full-rate traffic on it, and model
+  cases MC7 and MC8).
+* Seed 1, 108: the core reset no longer clears ``s1_valid`` in
+  ``icrc_check``. That flop only lets ``s2_valid`` update the ICRC
+  accumulator. The reset clears ``s0_valid``, so ``s1_valid`` is 0 from the
+  second reset cycle on, and ``s2_valid`` is held at 0 throughout. Even
+  after a one-cycle reset, the accumulator is loaded afresh by the first
+  segment of the next packet before any continuation segment reads it.
+* Seed 2, 91: ``~access_q`` stuck at 1 in the bridge's access start, so the
+  core side runs each access in two consecutive core cycles. A read returns
+  the value of the second cycle, and a clear in both cycles leaves the
+  counter as one clear in the second cycle would. The acknowledge is not
+  delayed. :doc:`interface` (section Registers) gives the core cycle of an
+  access only as the one in which the request reaches the core domain,
+  without a number of cycles, and bounds the acknowledge by 12 ``clk_reg``
+  cycles. Every outcome of the mutant is thus that of a crossing one core
+  cycle slower, which the interface allows, and the bench accepts any core
+  cycle between request and acknowledge (see Weaknesses).
 
 Weaknesses
 ----------

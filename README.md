@@ -43,7 +43,7 @@ Nothing is open in sign-off. These are known and listed in the records:
 - The ECO meets DRT-1231 where a routed wire is split on a pin away from its access point. It now routes those nets again (`runs/eco_7.rst`), and a whole re-route remains the fallback.
 - Equivalence rests on 20,000 random cycles at 68 of 30,157 compare points, with `scan_en` and `scan_mode` at 0.
 - DRC ran on three draws of 45 of the die's 221 windows.
-- The second draw of mutants left seven survivors that no test kills yet (`runs/signoff_4.rst`). Sign-off's own run keeps three control survivors, and the macro-access case is caught only by `make bench-macros` (`doc/verification.rst`).
+- The second draw of mutants (seeds 1 and 2, `runs/signoff_4.rst`) left seven survivors. Bench tests added after the release kill three of them, and the other four cannot be shown at the ports under the interface's rules, so each draw now keeps one of 30 and one of 20 in control logic. Sign-off's own run keeps three control survivors, and the macro-access case is caught only by `make bench-macros` (`doc/verification.rst`, Survivors).
 - The pass-through flops are not fenced into the edge bands that the floorplan keeps for them (`doc/specification.rst`, Floorplan).
 - Macro timing and power come from typical-only views, and sign-off adds the requirements' macro power on top of the kit models' own, so timing through the macros, power and drop are estimates.
 
