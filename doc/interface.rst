@@ -9,6 +9,22 @@ or says that the order is free and lists the outcomes allowed.
 Cycle numbering follows ``clk_core``. A beat presented on ``rx_*`` in cycle
 *t* is sampled at the rising edge that ends cycle *t*.
 
+Release 1.1
+-----------
+
+This note describes release 1.1, which adds an ECN congestion mark to
+release 1.0. Two things change at the ports and registers:
+
+* Descriptor bit 89 (``ecn_ce``) is set for a packet that arrived with the
+  IPv4 ECN field at Congestion Experienced. In release 1.0 it is a spare bit
+  and reads as zero.
+* Event counter 16 (``ECN_CE``) at 0x0140 counts the descriptors pushed with
+  ``ecn_ce`` set. In release 1.0 the address is unmapped and reads as zero.
+
+Everything else is as in release 1.0, including the ports and their timing,
+the verdicts, the other descriptor fields and counters, the resets and the
+``ID`` register.
+
 Ports
 -----
 
@@ -381,6 +397,16 @@ occupancy in cycle *T* - 1 equals the depth. The depth is the parameter
 room for that packet, so while ``desc_ready`` stays high the occupancy never
 passes one and the queue never fills.
 
+The ``ecn_ce`` bit (release 1.1) is 1 when bits 1:0 of packet byte 1, the ECN
+field of the IPv4 type of service, are 11, which is Congestion Experienced
+(RFC 3168, The Addition of Explicit Congestion Notification (ECN) to IP,
+section 5). The transport engine sends a congestion notification packet for
+each such descriptor (InfiniBand Architecture Specification, RoCEv2 annex,
+section on congestion management), and it reads only the descriptor. Every
+verdict that pushes a descriptor carries the bit. A marked packet that pushes
+no descriptor leaves no mark, and it is not counted in ``ECN_CE``. The format
+rules do not read byte 1, and the ICRC masks it as before.
+
 .. list-table:: Descriptor layout
    :header-rows: 1
    :widths: 14 22 64
@@ -421,7 +447,11 @@ passes one and the queue never fills.
    * - 88:86
      - mtu_code
      - Path MTU code of the QP
-   * - 95:89
+   * - 89
+     - ecn_ce
+     - IPv4 ECN field at Congestion Experienced (release 1.1, spare and zero
+       in release 1.0)
+   * - 95:90
      - spare
      - Zero
 
@@ -535,8 +565,10 @@ acknowledged.
    * - 0x0100 + 4 *i*
      - ``COUNTER`` *i*
      - RC
-     - Event counter *i*, 0 to 15, cleared by any write
+     - Event counter *i*, 0 to 16 (0 to 15 in release 1.0), cleared by any
+       write
 
+Counter 16 is at 0x0140, and the addresses from 0x0144 up are unmapped.
 Reads return the value in the core cycle when the request reaches the core
 domain. Counters are 32 bits and wrap. A write to a counter clears it. An
 event in the same core cycle as the clear is counted after it, so the counter
@@ -597,6 +629,9 @@ then reads as that event's count.
    * - 15
      - ``ORPHAN_ENDS``
      - Orphan end segments
+   * - 16
+     - ``ECN_CE``
+     - Descriptors pushed with ``ecn_ce`` set (release 1.1)
 
 Each counter advances when the verdict is presented on ``tx_*``, the load is
 accepted or the descriptor is pushed. A truncation counts when the beat with

@@ -19,6 +19,11 @@ one level, because at this size a partition buys nothing and a flat level
 keeps the bank pairs, the hot-state loop and the pass-through channel in one
 placement.
 
+This is release 1.1. It adds an ECN congestion mark to release 1.0, built as
+an ECO on release 1.0's routed database (section Release 1.1). Sections that
+describe a 1.1 change say so. Every figure in this note that was measured on
+a layout (floorplan, power, clock tree and hold buffers) is release 1.0's.
+
 Function
 --------
 
@@ -93,6 +98,13 @@ packet's record waits at S5 for its last beat.
 
 The beat passes eight registers, so a beat presented in cycle *t* leaves in
 cycle *t* + 8. The limit is 9 cycles, and the spare cycle is kept as margin.
+
+In release 1.1 the header record and the records of S3 to S6 carry one more
+bit, the ECN mark (``ecn_ce``). The aligner takes it at S1 with the fields of
+the packet's first segment, from the pending first segment when the packet
+starts in segment 1, and the descriptor takes it at S6. It is the most
+significant field of each record, so every other register bit keeps the index
+and the name that it has in release 1.0. The ECO relies on those names.
 
 Two loops close in one cycle and cannot be pipelined. The ICRC accumulator at
 S2 adds each beat's combined CRC to the running value of the packet, and the
@@ -211,6 +223,10 @@ occupancy register at the start of the cycle and not ``desc_ready``, whose
 stays high every descriptor leaves in the cycle it appears, so the queue holds
 one entry at most and throughput holds at any depth.
 
+In release 1.1 each entry also stores ``ecn_ce`` (descriptor bit 89), which
+adds 8 flops at the built depth. The spare bits 95:90 are constant, and
+synthesis keeps no flops for them.
+
 Registers and counters
 ~~~~~~~~~~~~~~~~~~~~~~
 
@@ -218,6 +234,14 @@ The register port runs on ``clk_reg``. A request crosses into ``clk_core``
 through a two-flop synchronizer, with the address and write data held stable
 by the handshake, and the acknowledge returns the same way. The counters are
 read in the core domain in the cycle the request arrives.
+
+Release 1.0 has 16 counters and a four-bit counter index. Release 1.1 adds
+counter 16 (``ECN_CE``) at 0x0140, which counts the descriptors pushed with
+``ecn_ce`` set and reads, clears and wraps like the others. The index is five
+bits wide on both sides of the bridge (``index_q`` on ``clk_reg`` and
+``index_core_q`` on ``clk_core``). It is held stable while the handshake is in
+flight, as before, so the crossing keeps its scheme. The bridge decodes no
+index past 16, and the counters' read select returns zero for one.
 
 Clocks, resets and modes
 ------------------------
@@ -246,9 +270,10 @@ Clocks, resets and modes
 
 The three clocks are asynchronous to each other. The only crossing is the
 register bridge. The request and the acknowledge each pass a two-flop
-synchronizer, and the address, write data and read data are held while the
-handshake is in flight, so they cross as qualified data. Every crossing path
-is bounded by a maximum delay of one destination period in the constraints.
+synchronizer, and the operation, counter index and read data are held while
+the handshake is in flight, so they cross as qualified data. Every crossing
+path is bounded by a maximum delay of one destination period in the
+constraints.
 
 Core clock
   400 GbE of 65-byte packets needs 0.88 GHz on 32-byte segments. A 65-byte
@@ -345,9 +370,9 @@ area. It is fixed at RTL freeze: the die is 129.60 x 160.92 um
   channels. The floorplan keeps an 8.1 um band free of macros along the
   south and north edges for stage 1 and stage 2. The flow does not fence the
   flops into the bands, and the placer puts both stages nearer the middle (in
-  run ``final_4`` at y 73 to 138 um over x 40 to 127 um). The budgets are met
-  there too, but the wires between the stages and the pins are longer than
-  planned. The wires run on M5 and M7, which the macros leave free, and the
+  release 1.0's run ``final_4`` at y 73 to 138 um over x 40 to 127 um). The
+  budgets are met there too, but the wires between the stages and the pins
+  are longer than planned. The wires run on M5 and M7, which the macros leave free, and the
   512-bit stream runs on M4 and M6, so the two buses cross on orthogonal
   layers.
 * ``reg_*`` pins are at the west end of the north edge. Test pins and
@@ -371,7 +396,7 @@ give. The table is from ``make report-power-groups`` on the power table of
 sign-off run ``signoff_4``. The macro figures rest on typical-only models, so
 they are estimates.
 
-.. list-table:: Power at TT on the workload (run ``signoff_4``)
+.. list-table:: Power at TT on the workload (release 1.0, run ``signoff_4``)
    :header-rows: 1
    :widths: 40 15 15 15
 
@@ -432,7 +457,7 @@ extracted wires of ``signoff_4``. Port registers are those that an input port
 reaches or that reach an output port, leaving out clocks, resets and test
 pins. Early arrivals are 12 to 14% lower.
 
-.. list-table:: Insertion delay and skew in ps, late arrivals (run ``final_4``)
+.. list-table:: Insertion delay and skew in ps, late arrivals (release 1.0, run ``final_4``)
    :header-rows: 1
    :widths: 14 26 10 16 16 16
 
@@ -508,11 +533,11 @@ within it to come nearest the planned size. Nothing is added to reach a size.
 Taps and end caps (about 4,500), hold buffers and the clock tree (about 1,700
 cells with the clock gates) come on top of the synthesized cells. We planned
 3,000 to 4,500 hold buffers, most at the macro inputs. The final database of
-run ``final_4`` holds 6,048 (``make report-hold-buffers``), and the macro
-inputs are their smallest class. A buffer is counted once, for the first
+release 1.0 (run ``final_4``) holds 6,048 (``make report-hold-buffers``), and
+the macro inputs are their smallest class. A buffer is counted once, for the first
 class it reaches in the order of the table.
 
-.. list-table:: Hold buffers by endpoint (run ``final_4``)
+.. list-table:: Hold buffers by endpoint (release 1.0, run ``final_4``)
    :header-rows: 1
    :widths: 34 12 12 12 12 18
 
@@ -574,6 +599,58 @@ The RTL is frozen from the first full pass to GDS (run ``final_1`` in
 ``runs/``), which called for no RTL change. From here on an RTL change needs a
 reason from a report, a review or a failing test, and a change asked for as an
 ECO is a script on the frozen database with its own sign-off configuration.
+Release 1.1 is such a change.
+
+Release 1.1
+-----------
+
+The transport engine must send a congestion notification packet for every
+packet that arrives with the IPv4 ECN field at Congestion Experienced. It
+reads only the descriptor, so release 1.1 carries the mark there as
+descriptor bit 89 (``ecn_ce``) and counts the marked descriptors in event
+counter 16 (``ECN_CE``). :doc:`interface` gives the rules and the standards
+behind them (sections Descriptor queue and Registers). No verdict, latency,
+port or other field changes, and the ICRC masks byte 1 as before.
+
+RTL change
+~~~~~~~~~~
+
+* ``seg_aligner`` sets ``ecn_ce`` in the first segment's fields when bits 1:0
+  of packet byte 1 are 11, holds it in the pending first segment for a packet
+  that starts in segment 1, and writes it to the header record
+  (``lookup_hdr``).
+* ``rc_check`` carries it through its S3 to S6 records as their most
+  significant field and writes it into the descriptor at S6.
+* ``desc_queue`` stores it in each entry.
+* ``event_counters`` has 17 counters (``COUNTERS``), a five-bit index and a
+  read select that gives zero past the last counter.
+* ``reg_bridge`` decodes 0x0140 as counter 16, and its ``index_q`` and
+  ``index_core_q`` are five bits wide.
+
+The change adds 50 registers to release 1.0: 8 queue bits, 34 for counter
+16, 6 pipeline bits and 2 index bits.
+
+Build
+~~~~~
+
+The RTL and scripts of release 1.0 stay as they are, so make still rebuilds
+release 1.0's database. The RTL change is the patch ``eco/ecn_rtl.patch``,
+which make applies to a copy of the sources. The copy is synthesized with
+release 1.0's settings, and the ECO script brings the logic that differs into
+release 1.0's final database. Registers are matched by name, which is why the
+new bit goes at the top of each record.
+
+* Each new register is a scan flop, placed next to its logic and clocked from
+  the nearest leaf of its clock's tree.
+* It is stitched into a scan chain of its own clock, so the chain ports stay
+  as they are.
+* The rest of the block keeps its placement, pins, pin order and outline.
+
+Release 1.1 has its own sign-off configuration, ``signoff/rxv_ecn.toml``,
+with the limits of release 1.0 and a ``[frozen]`` table that holds the ECO to
+release 1.0's placement, pins, pin order and outline. Its equivalence check
+compares the ECO's netlist with the patched RTL. The figures of release 1.1
+are given in ``runs/`` and the README, not here.
 
 Verification
 ------------
@@ -585,6 +662,7 @@ Verification
   a sustained workload of 64-byte packets, one a cycle, that measures the
   throughput and the latency and gives the activity for power.
 * Sign-off is the installed ``signoff`` command with the configuration in
-  ``signoff/rxv.toml``. The project's own scripts cover the scan shift
+  ``signoff/rxv.toml`` for release 1.0 and ``signoff/rxv_ecn.toml`` for
+  release 1.1. The project's own scripts cover the scan shift
   simulation through every chain, a four-state simulation after reset, the
   SLVT share, the floorplan and scan targets and the withdrawn macro.
