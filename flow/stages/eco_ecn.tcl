@@ -392,7 +392,8 @@ close $channel
 read_routed_timing $::env(RXV_ECN_SPEF)
 puts "ECN [slack_line {patched}]"
 repair_design -slew_margin $::env(RXV_ECO_SLEW_MARGIN) -cap_margin $::env(RXV_ECO_SLEW_MARGIN) -verbose
-repair_timing -setup -setup_margin $::env(RXV_ECO_SETUP_MARGIN) -repair_tns 100 -verbose
+# No start buffer is removed, since the frozen placement keeps every start cell.
+repair_timing -setup -setup_margin $::env(RXV_ECO_SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 legalize_new $block $cells_before
 puts "ECN [slack_line {repaired}]"

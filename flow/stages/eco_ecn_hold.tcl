@@ -31,7 +31,7 @@ set_dont_use $::env(DONT_USE_CELLS)
 remove_fillers
 global_route -start_incremental
 if {$setup_misses} {
-  repair_timing -setup -setup_margin $::env(RXV_ECO_SETUP_MARGIN) -repair_tns 100 -verbose
+  repair_timing -setup -setup_margin $::env(RXV_ECO_SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal -verbose
 }
 repair_timing -hold -hold_margin $margin -verbose
 legalize_new $block $cells_before
