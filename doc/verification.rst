@@ -229,6 +229,47 @@ each.
   cycle slower, which the interface allows, and the bench accepts any core
   cycle between request and acknowledge (see Weaknesses).
 
+Release 1.1
+-----------
+
+The bench of release 1.1 is ``eco/ecn_bench.patch``, which make applies with
+the RTL patch to a copy of the sources (``build/ecn/src``). It keeps the twelve
+runs and adds the ECN mark to the model and to these runs:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Run
+     - Added for release 1.1
+   * - every run
+     - About one packet in four arrives with bits 1:0 of byte 1 at 11. The
+       model predicts descriptor bit 89 and counter 16, and bits 95:90 must be
+       zero.
+   * - ``test=checker``
+     - The mark on each verdict that pushes a descriptor (``PASS``,
+       ``DUPLICATE``, ``GAP``, ``OPCODE_ORDER``, ``INVALID_REQUEST``,
+       ``ACCESS``) and on those that push none (``ICRC``, ``MALFORMED``,
+       ``INVALID_QP``, ``NO_SPACE``), from either segment, a marked packet
+       cut short and an orphan end. Counter 16 must end at the phase's count.
+   * - ``test=b2b``
+     - Marked packets back to back on one QP through the forwarding bypass,
+       and packets from segment 1 whose header ends in the next beat
+   * - ``test=registers``
+     - Counter 16 against counter 14, the unmapped addresses 0x0144, 0x0180
+       and 0x01FC, and reads and clears of counter 16 while a marked
+       descriptor is pushed in every cycle
+   * - ``test=workload``
+     - 1,500 of its 6,000 packets are marked, so the power activity has the
+       new logic toggling
+
+On the 1.1 RTL all twelve runs pass. On the 1.0 RTL every run fails at its
+first marked packet, which shows that the new checks are live. The sign-off
+configuration ``signoff/rxv_ecn.toml`` runs this bench in CI (lock, design,
+bench) and in full with coverage, mutants and the netlists. A clear and an
+event of counter 16 in the same core cycle are only met, not checked to the
+cycle, as for counters 0 to 15 (see Weaknesses).
+
 Weaknesses
 ----------
 
