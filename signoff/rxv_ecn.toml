@@ -1,5 +1,6 @@
 # Release 1.1: the ECN change as an ECO on the final database of release 1.0, under the same limits.
-include = ["signoff/rxv.limits.toml", "signoff/rxv.power.toml"]
+# rxv_ecn.except.toml lists the start cells that the ECO removes, from make ecn-except
+include = ["signoff/rxv.limits.toml", "signoff/rxv.power.toml", "signoff/rxv_ecn.except.toml"]
 name = "rxv_ecn"
 design = "build/ecn/design.json"
 patience = 4

@@ -359,10 +359,11 @@ def main():
             by_signature.setdefault(routed_sim.value(net), net)
 
     # Equal signatures can hide a difference on a rare input, such as one more decoded address, but
-    # such a change also changes the support.
+    # such a change also brings inputs into the support that the routed net does not read. Synthesis
+    # may leave redundant inputs in the routed cone, so a smaller new support is no difference.
     def same(new_net, routed_net):
         return (new_sim.value(new_net) == routed_sim.value(routed_net)
-                and new_sim.support(new_net) == routed_sim.support(routed_net))
+                and new_sim.support(new_net) & ~routed_sim.support(routed_net) == 0)
 
     # ENDPOINTS
     changed = []
