@@ -128,3 +128,18 @@ ecn-except:
 	  echo "reason = \"the old logic of the endpoints that the ECN change reaches (counter clear decode, counter read select, S5 record bits, the tie on desc_data[89]) drives nothing once the new cones are connected, and is removed\""; \
 	} > signoff/rxv_ecn.except.toml
 	@echo "ecn-except: $$(grep -c "^  '" signoff/rxv_ecn.except.toml) cells listed"
+
+# LAYOUT PICTURE WITH THE ECO CELLS
+# Cells of the final database that the start (5_5_ecn_before.def) lacks, fill, decap and taps aside.
+ECN_IMAGE ?= runs/ecn_1_eco_cells.png
+
+.PHONY: ecn-image
+ecn-image:
+	python3 -c 'import re, sys; \
+	  names = lambda path: {m.group(1) for m in re.finditer(r"^- (\S+) (\S+)", open(path).read(), re.M) \
+	                        if not re.match(r"(FILLER|DECAP|TAPCELL)", m.group(2))}; \
+	  added = sorted(names(sys.argv[2]) - names(sys.argv[1])); \
+	  open(sys.argv[3], "w").write("\n".join(added) + "\n"); print("ecn-image:", len(added), "ECO cells")' \
+	  $(ECN_RESULTS)/5_5_ecn_before.def $(ECN_RESULTS)/6_final.def build/ecn/eco_cells.txt
+	RXV_IMAGE_MARKED=$(abspath build/ecn/eco_cells.txt) $(MAKE) --no-print-directory layout-image \
+	  RXV_IMAGE_ODB=$(ECN_FINAL) RXV_IMAGE=$(ECN_IMAGE)

@@ -20,6 +20,18 @@ set unit_group {
   u_reg_reset_sync  7
 }
 set macro_group 15
+
+# ECO CELLS
+# With RXV_IMAGE_MARKED, a file of cell names, only those cells are coloured, over the gray of the rest.
+set marked [dict create]
+if {[info exists ::env(RXV_IMAGE_MARKED)] && $::env(RXV_IMAGE_MARKED) ne ""} {
+  set channel [open $::env(RXV_IMAGE_MARKED) r]
+  foreach name [split [string trim [read $channel]] "\n"] {
+    dict set marked $name 1
+  }
+  close $channel
+  set legend [list #e4292a "ECO cells ([dict size $marked])" #56d1c6 "macros" #a0a0a0 "release 1.0 cells"]
+}
 set legend {
   #26e9ea "stream pipeline"
   #2ae52b "segment aligner"
@@ -140,6 +152,10 @@ set view {
       regexp {u_(static|hot)_(b[0-9])_?(lo|hi)?} [$inst getName] -> store bank half
       add_label -position [list $x [expr {$y + 2}]] -anchor center -color white -size 9 $store
       add_label -position [list $x [expr {$y - 2}]] -anchor center -color white -size 9 [string trim "$bank $half"]
+    } elseif {[dict size $marked]} {
+      if {[dict exists $marked [$inst getName]]} {
+        gui::highlight_inst [$inst getName] 4
+      }
     } elseif {[info exists group($id)]} {
       gui::highlight_inst [$inst getName] $group($id)
     }
