@@ -176,3 +176,24 @@ proc slack_line {label} {
   format "%s: setup %.1f ps, hold %.1f ps, hold TNS %.1f ps" $label \
     [sta::worst_slack -max] [sta::worst_slack -min] [sta::total_negative_slack -min]
 }
+
+# Start cells are held dont_touch through repair, so that none is resized in place over a locked
+# neighbour (the second ECN run stopped on two such overlaps) and the frozen placement keeps them.
+# Repair then buffers their nets and sizes only new cells.
+proc hold_start_cells {block start_cells} {
+  set held {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $start_cells [$inst getName]] && ![$inst isDoNotTouch]
+        && [[$inst getMaster] getType] eq "CORE"} {
+      $inst setDoNotTouch 1
+      lappend held $inst
+    }
+  }
+  return $held
+}
+
+proc release_start_cells {held} {
+  foreach inst $held {
+    $inst setDoNotTouch 0
+  }
+}
