@@ -177,23 +177,20 @@ proc slack_line {label} {
     [sta::worst_slack -max] [sta::worst_slack -min] [sta::total_negative_slack -min]
 }
 
-# Start cells are held dont_touch through repair, so that none is resized in place over a locked
-# neighbour (the second ECN run stopped on two such overlaps) and the frozen placement keeps them.
-# Repair then buffers their nets and sizes only new cells.
-proc hold_start_cells {block start_cells} {
-  set held {}
+# A start cell that repair made wider goes back to its own master: it is locked in place, and a wider
+# cell can overlap a locked neighbour (the second ECN run stopped on two such overlaps). Swaps of
+# threshold voltage keep the width and stay.
+proc revert_wider {block cells_before} {
+  set reverted 0
   foreach inst [$block getInsts] {
-    if {[dict exists $start_cells [$inst getName]] && ![$inst isDoNotTouch]
-        && [[$inst getMaster] getType] eq "CORE"} {
-      $inst setDoNotTouch 1
-      lappend held $inst
+    set name [$inst getName]
+    if {![dict exists $cells_before $name]} continue
+    set old_master [[ord::get_db] findMaster [lindex [dict get $cells_before $name] 0]]
+    set master [$inst getMaster]
+    if {$master ne $old_master && [$master getWidth] > [$old_master getWidth]} {
+      $inst swapMaster $old_master
+      incr reverted
     }
   }
-  return $held
-}
-
-proc release_start_cells {held} {
-  foreach inst $held {
-    $inst setDoNotTouch 0
-  }
+  puts "ECN: $reverted widened start cells back to their own size"
 }

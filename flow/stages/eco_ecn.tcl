@@ -13,9 +13,6 @@ exec python3 $::env(RXV_ROOT)/flow/scripts/eco_patch.py $::env(RXV_ECN_SYNTH) $:
   --report $::env(REPORTS_DIR)/5_5_ecn_patch.txt >@ stdout
 
 lassign [snapshot $block] cells_before nets_before
-set channel [open $::env(RESULTS_DIR)/5_5_ecn_start_cells.txt w]
-puts $channel [join [dict keys $cells_before] "\n"]
-close $channel
 write_def $::env(RESULTS_DIR)/5_5_ecn_before.def
 
 source $::env(FASTROUTE_TCL)
@@ -394,12 +391,11 @@ close $channel
 # New nets are timed on placement estimates, the rest on the start's extracted wires.
 read_routed_timing $::env(RXV_ECN_SPEF)
 puts "ECN [slack_line {patched}]"
-set held [hold_start_cells $block $cells_before]
 repair_design -slew_margin $::env(RXV_ECO_SLEW_MARGIN) -cap_margin $::env(RXV_ECO_SLEW_MARGIN) -verbose
 # No start buffer is removed, since the frozen placement keeps every start cell.
 repair_timing -setup -setup_margin $::env(RXV_ECO_SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
-release_start_cells $held
+revert_wider $block $cells_before
 legalize_new $block $cells_before
 puts "ECN [slack_line {repaired}]"
 

@@ -39,18 +39,10 @@ if {$short == 0 && [tcl::mathop::+ {*}[dict values $misses]] == 0} {
 
 # SECOND ROUND
 # Held to the first round's margins, on extracted wires.
-# the cells of release 1.0, as the first round listed them
-set start_cells [dict create]
-set channel [open $::env(RESULTS_DIR)/5_5_ecn_start_cells.txt r]
-foreach name [split [string trim [read $channel]] "\n"] {
-  dict set start_cells $name 1
-}
-close $channel
-set held [hold_start_cells $block $start_cells]
 repair_design -slew_margin $::env(RXV_ECO_SLEW_MARGIN) -cap_margin $::env(RXV_ECO_SLEW_MARGIN) -verbose
 repair_timing -setup -setup_margin $::env(RXV_ECO_SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin $margin -verbose
-release_start_cells $held
+revert_wider $block $cells_before
 legalize_new $block $cells_before
 puts "ECN [slack_line {second round}]"
 
