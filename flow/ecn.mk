@@ -136,9 +136,11 @@ ECN_IMAGE ?= runs/ecn_1_eco_cells.png
 .PHONY: ecn-image
 ecn-image:
 	python3 -c 'import re, sys; \
-	  names = lambda path: {m.group(1) for m in re.finditer(r"^- (\S+) (\S+)", open(path).read(), re.M) \
+	  section = lambda text: text[text.index("\nCOMPONENTS"):text.index("\nEND COMPONENTS")]; \
+	  names = lambda path: {m.group(1) for m in re.finditer(r"^\s*- (\S+) (\S+)", section(open(path).read()), re.M) \
 	                        if not re.match(r"(FILLER|DECAP|TAPCELL)", m.group(2))}; \
 	  added = sorted(names(sys.argv[2]) - names(sys.argv[1])); \
+	  added or sys.exit("FAIL ecn-image: no cell of the final database is new"); \
 	  open(sys.argv[3], "w").write("\n".join(added) + "\n"); print("ecn-image:", len(added), "ECO cells")' \
 	  $(ECN_RESULTS)/5_5_ecn_before.def $(ECN_RESULTS)/6_final.def build/ecn/eco_cells.txt
 	RXV_IMAGE_MARKED=$(abspath build/ecn/eco_cells.txt) $(MAKE) --no-print-directory layout-image \

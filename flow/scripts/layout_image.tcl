@@ -21,17 +21,6 @@ set unit_group {
 }
 set macro_group 15
 
-# ECO CELLS
-# With RXV_IMAGE_MARKED, a file of cell names, only those cells are coloured, over the gray of the rest.
-set marked [dict create]
-if {[info exists ::env(RXV_IMAGE_MARKED)] && $::env(RXV_IMAGE_MARKED) ne ""} {
-  set channel [open $::env(RXV_IMAGE_MARKED) r]
-  foreach name [split [string trim [read $channel]] "\n"] {
-    dict set marked $name 1
-  }
-  close $channel
-  set legend [list #e4292a "ECO cells ([dict size $marked])" #56d1c6 "macros" #a0a0a0 "release 1.0 cells"]
-}
 set legend {
   #26e9ea "stream pipeline"
   #2ae52b "segment aligner"
@@ -44,6 +33,18 @@ set legend {
   #4040ff "register bridge"
   #56d1c6 "macros"
   #a0a0a0 "flow buffers"
+}
+
+# ECO CELLS
+# With RXV_IMAGE_MARKED, a file of cell names, only those cells are coloured, over the gray of the rest.
+set marked [dict create]
+if {[info exists ::env(RXV_IMAGE_MARKED)] && $::env(RXV_IMAGE_MARKED) ne ""} {
+  set channel [open $::env(RXV_IMAGE_MARKED) r]
+  foreach name [split [string trim [read $channel]] "\n"] {
+    dict set marked $name 1
+  }
+  close $channel
+  set legend [list #e4292a "ECO cells ([dict size $marked])" #56d1c6 "macros" #a0a0a0 "release 1.0 cells"]
 }
 
 # NAMED CELLS
