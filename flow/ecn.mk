@@ -39,10 +39,12 @@ ECN_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 ECN_LIBS     = $(sort $(wildcard $(foreach group,SIMPLE AO OA INVBUF,$(foreach vt,LVT SLVT,$(ECN_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib.gz)))) \
                $(ECN_LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib $(ECN_LIB_DIR)/asap7sc7p5t_SEQ_SLVT_SS_nldm_220123.lib \
                $(ECN_LIB_DIR)/fakeram_256x64.lib $(ECN_LIB_DIR)/fakeregfile_128x64.lib
+# ps of setup margin in the second round, on the ECO's own extraction
+ECN_SETUP_MARGIN := 15
 ECN_ENV = RXV_ROOT=$(RXV_ROOT) RXV_ECN_SYNTH=$(ECN_RESULTS)/1_2_yosys.v RXV_ECN_LIBS="$(ECN_LIBS)" \
   RXV_BASE_CHAINS=$(RXV_RESULTS)/scan_chains.txt RXV_ECO_SETUP_MARGIN=$(RXV_ECO_SETUP_MARGIN) \
-  RXV_ECO_SLEW_MARGIN=$(RXV_ECO_SLEW_MARGIN)
-ECN_STAGES := flow/stages/eco_ecn.tcl flow/stages/eco_ecn_hold.tcl flow/stages/eco_common.tcl flow/scripts/eco_patch.py
+  RXV_ECO_SLEW_MARGIN=$(RXV_ECO_SLEW_MARGIN) RXV_ECN_SETUP_MARGIN=$(ECN_SETUP_MARGIN)
+ECN_STAGES := flow/stages/eco_ecn.tcl flow/stages/eco_common.tcl flow/scripts/eco_patch.py
 
 $(ECN_START):
 	$(MAKE) --no-print-directory finish
@@ -58,7 +60,7 @@ $(ECN_RESULTS)/5_5_ecn_routed.odb: $(ECN_RESULTS)/1_2_yosys.v $(ECN_START) $(ECN
 	@grep -hE '^ECN|^eco_patch' $(ECN_LOGS)/5_5_ecn.log
 
 # A second hold round on the ECO's own extracted wires, where its route took margin away.
-$(ECN_RESULTS)/5_route.odb: $(ECN_RESULTS)/5_5_ecn_routed.odb
+$(ECN_RESULTS)/5_route.odb: $(ECN_RESULTS)/5_5_ecn_routed.odb flow/stages/eco_ecn_hold.tcl flow/stages/eco_common.tcl
 	RXV_ODB=$< RXV_SPEF=$(ECN_RESULTS)/5_6_ecn_in.spef \
 	  $(RXV_OPENROAD) $(RXV_ROOT)/flow/scripts/extract_spef.tcl > $(ECN_LOGS)/5_6_ecn_extract.log 2>&1
 	$(ECN_ENV) RXV_ECN_SPEF=$(ECN_RESULTS)/5_6_ecn_in.spef \
