@@ -219,8 +219,15 @@ class View:
 
 
 # SIMULATION
+# A quarter of the patterns has each input at 1 with a chance of 1/4, and a quarter at 3/4. Uniform
+# patterns alone missed a difference in the new counter read select that needs most inputs at 1.
 def leaf_value(key):
-    return random.Random(key).getrandbits(PATTERNS)
+    source = random.Random(key)
+    quarter = PATTERNS // 4
+    uniform = source.getrandbits(2 * quarter)
+    sparse = source.getrandbits(quarter) & source.getrandbits(quarter)
+    dense = source.getrandbits(quarter) | source.getrandbits(quarter)
+    return uniform | sparse << (2 * quarter) | dense << (3 * quarter)
 
 
 LEAF_BITS = {}

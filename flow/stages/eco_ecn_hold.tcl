@@ -12,21 +12,9 @@ remove_fillers
 # read_spef, repair_timing stops with EST-0104.
 global_route -start_incremental
 
-# TIMING ON THE ECO'S OWN WIRES
-# The first round timed new nets on estimates. Its route changed them, and clock nets among others.
-read_routed_timing $::env(RXV_ECN_SPEF)
-puts "ECN [slack_line {routed}]"
-set margin $::env(HOLD_SLACK_MARGIN)
-set setup_margin $::env(RXV_ECN_SETUP_MARGIN)
-set short [llength [find_timing_paths -path_delay min -slack_max $margin -group_path_count 100000 -endpoint_path_count 1]]
-set misses [dict create \
-  setup [llength [find_timing_paths -path_delay max -slack_max $setup_margin -group_path_count 100000 -endpoint_path_count 1]] \
-  slew [sta::max_slew_violation_count] \
-  capacitance [sta::max_capacitance_violation_count]]
-puts "ECN: $short hold endpoints under $margin ps, $misses under margins"
-
 # PORT BUFFERS
 # An output port that the ECO drives from new logic gets a port buffer like the others, next to it.
+# Netlist edits come ahead of reading the wires, since repair after such an edit stops with EST-0104.
 set port_buffers 0
 foreach port [$block getBTerms] {
   if {[$port getIoType] ne "OUTPUT" || [$port getNet] eq "NULL"} continue
@@ -52,6 +40,20 @@ foreach port [$block getBTerms] {
   incr port_buffers
 }
 puts "ECN: $port_buffers output ports given a port buffer"
+
+# TIMING ON THE ECO'S OWN WIRES
+# The first round timed new nets on estimates. Its route changed them, and clock nets among others.
+read_routed_timing $::env(RXV_ECN_SPEF)
+puts "ECN [slack_line {routed}]"
+set margin $::env(HOLD_SLACK_MARGIN)
+set setup_margin $::env(RXV_ECN_SETUP_MARGIN)
+set short [llength [find_timing_paths -path_delay min -slack_max $margin -group_path_count 100000 -endpoint_path_count 1]]
+set misses [dict create \
+  setup [llength [find_timing_paths -path_delay max -slack_max $setup_margin -group_path_count 100000 -endpoint_path_count 1]] \
+  slew [sta::max_slew_violation_count] \
+  capacitance [sta::max_capacitance_violation_count]]
+puts "ECN: $short hold endpoints under $margin ps, $misses under margins"
+
 
 proc write_result {} {
   filler_placement $::env(FILL_CELLS)
