@@ -133,7 +133,7 @@ ecn-except:
 
 # LAYOUT PICTURE WITH THE ECO CELLS
 # Cells of the final database that the start (5_5_ecn_before.def) lacks, fill, decap and taps aside.
-ECN_IMAGE ?= runs/ecn_1_eco_cells.png
+ECN_IMAGE ?= runs/ecn_9_eco_cells.png
 
 .PHONY: ecn-image
 ecn-image:
