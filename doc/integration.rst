@@ -456,6 +456,39 @@ simulation.
 In func mode each scan port is timed against the clock of its own chain with
 half a period outside the block, and in shift mode with 5,000 ps.
 
+Release 1.1
+-----------
+
+Release 1.1 adds the ECN congestion mark as an ECO on release 1.0's final
+database. For the chip, these things change:
+
+* ``desc_data[89]`` now carries ``ecn_ce`` (see :doc:`interface`, Descriptor
+  queue). In release 1.0 it was tied low, and it now comes from a register of
+  the descriptor queue through the same kind of port buffer as the other
+  descriptor bits. Bits 95:90 stay zero.
+* Register 0x0140 reads event counter 16 (``ECN_CE``) and a write clears it.
+  In release 1.0 the address was unmapped and read zero.
+* The outline, the pins and their order, the supply straps and the clock and
+  scan ports are those of release 1.0. The chip's floorplan, pin
+  assignment and power grid need no change.
+* The scan chains keep their number and ports and take the 50 new flops, each
+  in a chain of its own clock. The chain order view of release 1.1 lists
+  them, and the longest chain has @CHAIN_MAX@ flops.
+* Port timing changes only where the ECO rerouted a net. The views of
+  release 1.1 must replace release 1.0's, since ``desc_data[89]`` has a
+  timing arc now, and the clock-to-output of the other ports moves by
+  at most @PORT_MOVE@.
+
+``make ecn-handoff`` writes the views of release 1.1 into
+``build/handoff-ecn`` from the ECO's final database, with the same checks as
+release 1.0's (see Hand-off views). Its MANIFEST names run ``ecn_9``.
+
+.. csv-table:: Release 1.1 against release 1.0
+   :header: "Figure", "Release 1.0 (``release_1``)", "Release 1.1 (``ecn_signoff_1``)"
+   :widths: 34, 33, 33
+
+@COMPARE_ROWS@
+
 Known limits
 ------------
 

@@ -646,6 +646,25 @@ new bit goes at the top of each record.
   as they are.
 * The rest of the block keeps its placement, pins, pin order and outline.
 
+No tool computes a functional patch, so ``flow/scripts/eco_patch.py`` finds
+it. It simulates the patched synthesis and release 1.0's final netlist on the
+same random values of ports, registers and macro outputs (uniform, sparse and
+dense patterns). A register input, macro input or output port is reached by
+the change when its signature differs, or when its new cone reads an input
+that the routed cone does not. The new cone of each such endpoint is copied
+until it meets a routed net with the same signature and no new input, and the
+old logic that then drives nothing is removed. Pairing cells by structure
+does not serve, because two synthesis runs buffer and restructure even
+unchanged logic differently. The sign-off equivalence check, not the script,
+shows that the patch is right.
+
+The ECO then repairs in two rounds with release 1.0's cells locked in place.
+The first round times the new nets on placement estimates and routes only
+the nets that it changed. The second round repairs slew, setup (to 15 ps)
+and hold (to 10 ps) on the ECO's own extraction and routes again what it
+changed. A start cell that either round made wider goes back to its own
+master, since it cannot move.
+
 Release 1.1 has its own sign-off configuration, ``signoff/rxv_ecn.toml``,
 with the limits of release 1.0 and a ``[frozen]`` table that holds the ECO to
 release 1.0's placement, pins, pin order and outline. Its equivalence check

@@ -234,6 +234,43 @@ layout-image``).
      -
      - see :doc:`signoff_4`
      - second draw for review
+   * - ``ecn_4``
+     - ECN ECO, both rounds (second stopped)
+     - -108.2
+     -
+     - +9.2 (FF)
+     - 0
+     - 0 router
+     - 831 cells copied; EST-0104 in the second round
+   * - ``ecn_7``
+     - ECN ECO to GDS, signed off
+     - -1.9
+     - -1.9
+     - +9.4 (FF)
+     - 0
+     - 0 router
+     - SIGNOFF FAIL: port buffer, setup, 9 bits of equivalence
+   * - ``ecn_9``
+     - ECN ECO to GDS, two rounds
+     - +19.1
+     - 0
+     - +10.0 (FF)
+     - 0
+     - 0 router
+     - ECO's own view after the second round; 762 cells copied
+   * - ``ecn_signoff_1``
+     - ``signoff run signoff/rxv_ecn.toml`` on ``ecn_9``
+     - +8.1
+     - 0
+     - +9.4 (FF), +17.9 (SS)
+     - 0
+     - 0 judged
+     - SIGNOFF FAIL: equiv and rtl, 2 bits of ``read_data_q``
+
+``ecn_1`` to ``ecn_9`` are the ECO of release 1.1 on the final database of ``final_4``, in a
+development build (12 threads), and ``ecn_signoff_1`` is the sign-off of ``ecn_9``. The slack of
+``ecn_9`` is the ECO's own view after its second round, that of ``ecn_4`` its extraction after the
+first round, and that of ``ecn_7`` sign-off's. The record is :doc:`ecn_9`.
 
 ``route_5``, ``eco_8``, ``final_4`` and ``signoff_4`` are one ``make signoff`` from a clean
 clone with an empty build folder (12 threads), started on ``86109ab`` (the lock with the outline
@@ -308,5 +345,5 @@ point), so no ECO database was written; its figures are the stage's own view bef
 one OpenRCX extraction in the flow's own session with both corners loaded,
 not from ``signoff``. ``route_1.png`` is the routed layout.
 
-The records: :doc:`synth_1`, :doc:`place_1`, :doc:`cts_1`, :doc:`cts_skew`,
+The records: :doc:`ecn_9`, :doc:`synth_1`, :doc:`place_1`, :doc:`cts_1`, :doc:`cts_skew`,
 :doc:`cts_scan_order`, :doc:`route_2`, :doc:`signoff_1`, :doc:`signoff_2`, :doc:`signoff_3`.

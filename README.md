@@ -6,40 +6,49 @@ Kabosu-RXV (`rxv`, top module `rxv_top`) is the RoCEv2 reliable-connection recei
 
 Layout of run `final_4` after routing and fill, with standard cells coloured by unit: stream pipeline cyan, segment aligner green, ICRC yellow, context store red, checker orange, descriptor queue magenta, event counters brown, pass-through stages pink and register bridge blue. The eight macros are teal and carry their names. Synthesized logic takes the unit of the nearest named cell it drives, and the cells that the flow added (clock tree, hold and repair buffers) are gray.
 
-This is release 1.0 of the block. `make signoff`, run from a clean checkout with an empty build folder, built it to GDS with the figures below from commit `a393798`. Its whole `signoff` run on that GDS, `signoff_4`, ended `SIGNOFF PASS rxv: 30 passed` (frozen, antenna, rebuilt and levels not applicable). `signoff run --release` on the same GDS, `release_1`, ended `SIGNOFF PASS` with nothing open. `signoff/pending` is empty. The outline is held to the locked goal of 20,856 um2. Both latencies are unchanged: a beat leaves 8 cycles after it enters (9 allowed), and the static context is read in one cycle with the bank select. The figures rest on the macros' typical-only timing views and on the kit's and the requirements' macro power, so they are estimates. `runs/signoff_4.rst` is the record.
+Release 1.1 adds the ECN congestion mark: descriptor bit 89 (`ecn_ce`) is set for a packet whose IP ECN field is at Congestion Experienced, and event counter 16 (`ECN_CE`, 0x0140) counts the marked descriptors (`doc/interface.rst`, Release 1.1). It is built as an ECO on release 1.0's final database. The RTL and test change is a patch in `eco/` that make applies to a copy of the sources, so the RTL and scripts of release 1.0 stay as they are and `make signoff` still builds release 1.0. `make ecn` takes release 1.0's final database (building it when it is missing) through the ECO, its sign-off `signoff/rxv_ecn.toml`, the project's checks and the hand-off views. The figures of release 1.1 below come from a development build of the ECO (runs `ecn_7`, `ecn_signoff_1`) on the final database of `final_4`. The release run of 1.1 from one clean checkout has not been made yet.
+
+Release 1.0 was built by `make signoff` from a clean checkout with an empty build folder at commit `a393798`. Its whole `signoff` run on that GDS, `signoff_4`, ended `SIGNOFF PASS rxv: 30 passed` (frozen, antenna, rebuilt and levels not applicable). `signoff run --release` on the same GDS, `release_1`, ended `SIGNOFF PASS` with nothing open. `signoff/pending` is empty. The outline is held to the locked goal of 20,856 um2. Both latencies are unchanged: a beat leaves 8 cycles after it enters (9 allowed), and the static context is read in one cycle with the bank select. The figures rest on the macros' typical-only timing views and on the kit's and the requirements' macro power, so they are estimates. `runs/signoff_4.rst` is the record of release 1.0 and `runs/ecn_7.rst` that of the ECO.
 
 The RTL is frozen (`doc/specification.rst`, RTL freeze). The design is one flat level, so `signoff`'s timing is already flat timing.
 
 ## Targets and results
 
-All figures are from the build of `a393798` (runs `route_5`, `eco_8`, `final_4`, `signoff_4`, `release_1`) unless a row names another run.
+Release 1.0 figures are from the build of `a393798` (runs `route_5`, `eco_8`, `final_4`, `signoff_4`, `release_1`). Release 1.1 figures are from the ECO run `ecn_9` on the final database of `final_4` and its sign-off run `ecn_signoff_1`, made with the scripts of @COMMIT@ in a development build, not from one clean checkout.
 
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| Core clock | 1.0 GHz at SS, 0.63 V, 100 C | setup WNS +23.1 ps func SS, +813.7 ps shift SS, TNS 0 in both modes and every corner | `release_1` |
-| Hold at SS, TT and FF, func and shift | no violation | +13.3 ps SS, +13.3 ps TT, +6.2 ps FF, both modes | `release_1` |
-| Hold margin at the ports, FF | the flow's 10 ps | outputs +32.3 ps; inputs 2 of 1,343 under it (+8.3 ps `pt_in[306]`, +9.4 ps `scan_in[17]`) | `release_1`, `make report-port-hold` |
-| Shift hold with `scan_en` free | no violation | met at SS and FF, 9,338 scan flops clocked | `final_4`, `make check-shift-hold` |
-| Slew and capacitance | Liberty's and the SDC's limits | 0 pins over; worst slew 287.4 ps of 320 at SS | `release_1` |
-| Throughput | 64 bytes and one header a cycle | 64 bytes and 1 descriptor a cycle | `release_1`, bench `test=workload` |
-| Beat latency | 9 cycles at most | 8 cycles in every run, unchanged | `release_1`, bench |
-| Static context read | one cycle with bank select | one cycle, unchanged, met at SS | `release_1` |
-| Outline | die area at most 20,856 um2 (locked goal) | die 129.60 x 160.92 um (20,855.2 um2), core 125.28 x 156.60 um | `release_1` |
-| SLVT share | 32% of cells at most | 2.91% (1,453 of 49,885 cells) | `final_4`, `make check-slvt` |
-| Static IR drop | 3% per rail | 2.20% VDD, 1.85% VSS at 92.1 mW (estimate) | `release_1` |
-| DRC | no class beyond a stock block's | 0 judged markers, 0 router violations; 3 draws of 45 windows each | `release_1`, `draw_1`, `draw_2` |
-| Scan chains | at most 400 flops, one domain each | 28 chains, 9,338 flops, all shift through | `final_4`, `make check-scan-shift` |
-| Withdrawn 256x128 macro | none, synthesis stops on it | none, the guard stops on a planted one | `make flow-withdrawn-selftest` |
-| Size | about 50,000 instances | 39,925 cells synthesized, 49,885 placed and routed, 6,048 of them hold buffers | `release_1`, `make report-hold-buffers` |
-| ECO | keeps the routed wires | 49,786 of 51,022 nets keep their wires | `eco_8`, `make eco-wires` |
+| Target | Limit | Release 1.0 | Release 1.1 | Run |
+|---|---|---|---|---|
+| Core clock | 1.0 GHz at SS, 0.63 V, 100 C | setup WNS +23.1 ps func SS, +813.7 ps shift SS | +8.1 ps func SS (counter 16's incrementer), +812.8 ps shift SS | `release_1`, `ecn_signoff_1` |
+| Setup at TT and FF, func | no violation | +114.1 ps TT, +157.7 ps FF | +110.5 ps TT, +153.5 ps FF | `release_1`, `ecn_signoff_1` |
+| Hold at SS, TT and FF, func and shift | no violation | +13.3 ps SS, +13.3 ps TT, +6.2 ps FF | +17.9 ps SS, +17.1 ps TT, +9.4 ps FF | `release_1`, `ecn_signoff_1` |
+| Hold margin at FF | the flow's 10 ps | 27 endpoints under it; inputs 2 (worst +8.3 ps `pt_in[306]`) | 20 endpoints under it, all register to register (worst +9.4 ps); inputs 0 (worst +10.5 ps), outputs worst +31.8 ps | `make report-port-hold` on each |
+| Shift hold with `scan_en` free | no violation | met at SS and FF, 9,338 scan flops | met at SS and FF, 9,388 scan flops | `final_4`, `ecn_9`, `make check-shift-hold` |
+| Slew and capacitance | Liberty's and the SDC's limits | 0 pins over | 0 pins over | `release_1`, `ecn_signoff_1` |
+| Throughput | 64 bytes and one header a cycle | 64 bytes and 1 descriptor a cycle | the same | bench `test=workload` |
+| Beat latency | 9 cycles at most | 8 cycles | 8 cycles | bench |
+| Outline | die area at most 20,856 um2 (locked goal) | die 129.60 x 160.92 um (20,855.2 um2) | the same, frozen | `release_1`, `ecn_signoff_1` |
+| SLVT share | 32% of cells at most | 2.91% (1,453 of 49,885) | 3.07% (1,549 of 50,378) | `make check-slvt` |
+| Static IR drop | 3% per rail | 2.20% VDD, 1.85% VSS at 92.1 mW (estimate) | @IR@ (estimate) | `release_1`, `ecn_signoff_1` |
+| DRC | no class beyond a stock block's | 0 judged markers, 3 draws of 45 windows | 0 judged markers, 45 windows | `release_1`, `ecn_signoff_1` |
+| Scan chains | at most 400 flops, one domain each | 28 chains, 9,338 flops | 28 chains, 9,388 flops, longest 375 | `make check-scan-shift` |
+| Equivalence | the netlist proves against its synthesis | passed | **2 of 9,388 registers differ** (`read_data_q[25]`, `[31]`), open | `release_1`, `ecn_signoff_1` |
+| ECO, frozen | placement, pins, pin order, outline kept | (1.0 ECO keeps 49,786 of 51,022 wires, `eco_8`) | kept, 393 removed start cells listed | `ecn_signoff_1` |
+| ECO goals | cells moved 0; cells added and nets rerouted at most twice the estimate (2,100 and 3,200) | | @GOALS@ | `ecn_signoff_1` |
+| Withdrawn 256x128 macro | none | none, the guard stops on a planted one | the same | `make flow-withdrawn-selftest` |
+| Size | about 50,000 instances | 39,925 cells synthesized, 49,885 placed | 40,247 synthesized, 50,378 placed | `release_1`, `ecn_9` |
 
-Runs are recorded in `runs/runs.rst`, and `runs/signoff.csv` holds the figures that `signoff run --record` wrote on the GDS of `final_4`.
+Runs are recorded in `runs/runs.rst`, with the records `runs/signoff_4.rst` (release 1.0) and `runs/ecn_9.rst` (the ECO). `runs/signoff.csv` holds the figures that `signoff run --record` wrote on the GDS of `final_4`.
+
+<img src="runs/ecn_9_eco_cells.png" width="360" alt="layout of ecn_9 with the 886 cells that the ECO added in red">
+
+The ECO's cells in run `ecn_9`: counter 16 and the new read select beside the event counters at the top left, the new queue bits at the descriptor queue by `hot b3`, and the mark's pipeline bits in the checker.
 
 ## Open and known limits
 
-Nothing is open in sign-off. These are known and listed in the records:
+Release 1.0 has nothing open in sign-off. Release 1.1 is not signed off: `signoff run signoff/rxv_ecn.toml` ends `SIGNOFF FAIL` on equivalence and on the comparison with the RTL, since two bits of `u_reg_bridge.read_data_q` differ from the patched synthesis (`signoff/pending`, `runs/ecn_9.rst`). Every other check of it passes, and the bench passes on its netlist. Its release run from one clean checkout has not been made. These are known and listed in the records:
 
-- Hold at FF: 27 endpoints end under the flow's 10 ps margin, though none misses. The router changed 35 clock nets that the ECO had not listed, and no second repair on the final extraction was run (`runs/signoff_4.rst`).
+- Release 1.1's ECO copies new logic by simulation signatures (`flow/scripts/eco_patch.py`), which is a heuristic: it reused a net that differs on inputs that none of its patterns reached.
+- Hold at FF: release 1.0 has 27 endpoints under the flow's 10 ps margin. In release 1.1, whose second repair round works on its own extraction, 20 remain, all between registers (worst +9.4 ps), because that round's route took margin back again.
 - The ECO meets DRT-1231 where a routed wire is split on a pin away from its access point. It now routes those nets again (`runs/eco_7.rst`), and a whole re-route remains the fallback.
 - Equivalence rests on 20,000 random cycles at 68 of 30,157 compare points, with `scan_en` and `scan_mode` at 0.
 - DRC ran on three draws of 45 of the die's 221 windows.
@@ -57,7 +66,7 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs `signoff run signoff/rxv.toml --only lock,design,bench,coverage,mutants`, the bench with macro access probes, the withdrawn-macro guard on a planted reference, the flow through global placement, the floorplan and scan check, `signoff run --early` on the placed database, the four-state reset simulation, and the self-tests of the project's own checks and of the hand-off view check. Other targets:
+It runs `signoff run signoff/rxv.toml --only lock,design,bench,coverage,mutants`, `signoff run signoff/rxv_ecn.toml --only lock,design,bench` on the patched sources, the bench with macro access probes, the withdrawn-macro guard on a planted reference, the flow through global placement, the floorplan and scan check, `signoff run --early` on the placed database, the four-state reset simulation, and the self-tests of the project's own checks and of the hand-off view check. Other targets:
 
 | Target | What it does |
 |---|---|
@@ -70,7 +79,9 @@ It runs `signoff run signoff/rxv.toml --only lock,design,bench,coverage,mutants`
 | `make handoff` | GDS, LEF, Liberty for SS and FF, netlists, SPEF, SDC per mode, the pin order, the scan chain order and a MANIFEST in `build/handoff` |
 | `make reports` | ECO wires, clock insertion and skew, hold buffers by endpoint, power by group and hold at the ports |
 | `make power-sources` | the feed points under the assumed bump pads, `signoff/rxv.power.toml` |
-| `make signoff` | the full flow to GDS, the project's checks, a whole `signoff` run, the hand-off views and the reports |
+| `make signoff` | the full flow to GDS, the project's checks, a whole `signoff` run, the hand-off views and the reports (release 1.0) |
+| `make ecn` | release 1.1: the patched sources, their synthesis, the ECO on release 1.0's final database (built when missing), fill and GDS, the project's checks, `signoff run signoff/rxv_ecn.toml` and the hand-off views in `build/handoff-ecn` |
+| `make ecn-signoff-function` | lock, design and bench of release 1.1's configuration (in CI) |
 
 `build/` may be a link to a folder elsewhere, and every result is rebuilt from committed files.
 
@@ -89,6 +100,7 @@ It runs `signoff run signoff/rxv.toml --only lock,design,bench,coverage,mutants`
 | `flow/` | ORFS configuration, hooks, pin table and technology set-up |
 | `signoff/` | `signoff` configuration, locked limits and open items |
 | `scripts/` | the project's own checks |
+| `eco/` | the RTL and bench patches of release 1.1 |
 | `doc/` | specification, interface, design review, models |
 | `runs/` | run table, records and layout picture |
 | `tests/` | test inputs and planted faults (`cases/`) |
