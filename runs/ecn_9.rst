@@ -143,7 +143,9 @@ Sign-off
 --------
 
 ``signoff run signoff/rxv_ecn.toml`` on that GDS (``ecn_signoff_1``) ended
-@VERDICT@. Every check passed but two:
+``SIGNOFF FAIL rxv_ecn (not signed off): 28 passed; failed: equiv, rtl,
+record``. Every check passed but these (``record`` failed only because
+``runs/signoff.csv`` has no row for ``rxv_ecn`` yet):
 
 ::
 
@@ -160,7 +162,70 @@ patterns and on patterns with a random chance for each input, so the
 difference lies outside them. It was not traced. Both rows stand in
 ``signoff/pending``.
 
-@TABLES@
+.. list-table:: Slack in ps, setup / hold (release 1.0 from ``release_1``)
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Mode and corner
+     - Release 1.0
+     - Release 1.1
+   * - func SS
+     - +23.1 / +13.3
+     - +8.1 / +17.9
+   * - func TT
+     - +114.1 / +13.3
+     - +110.5 / +17.1
+   * - func FF
+     - +157.7 / +6.2
+     - +153.5 / +9.4
+   * - shift SS
+     - +813.7 / +13.3
+     - +812.8 / +17.9
+   * - shift TT
+     - +872.1 / +13.3
+     - +871.8 / +17.1
+   * - shift FF
+     - +904.0 / +6.2
+     - +904.1 / +9.4
+
+The worst setup path is inside counter 16's copied incrementer
+(``count_q[2]`` to ``count_q[30]``), and the worst hold at FF is
+``g_stage[5]`` to ``g_stage[6].data_reg[234]`` in the stream delay. At FF,
+20 endpoints end under the 10 ps margin, all between registers, against 27 in
+release 1.0 (``make report-port-hold``). The second round met 10.0 ps in its
+own view, and its route took the margin back. No input is under 10 ps (worst
++10.5 ps on ``pt_in[134]``), and the worst output has +31.8 ps.
+
+.. list-table:: ECO figures of ``ecn_signoff_1`` against the goals of ``signoff/rxv_ecn.toml``
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Figure
+     - Value
+     - Goal
+   * - ``cells_added``
+     - 886
+     - at most 2,100 (twice the estimate of 1,050)
+   * - ``nets_rerouted``
+     - 2,194
+     - at most 3,200 (twice the estimate of 1,600)
+   * - ``cells_moved``
+     - 0
+     - 0
+   * - ``cells_removed``
+     - 393
+     - listed under ``except``
+   * - ``cells_resized``
+     - 3
+     -
+
+The cells added are 762 from the patch (50 scan flops), 1 port buffer, 40
+slew buffers, 1 clone and 55 hold buffers in the two rounds, and 27 more that
+the repair logs do not list by kind. Placed cells went from 49,885 to 50,378, cell area from
+7,184.2 to 7,243.2 um2 (utilization 57.3% to 57.6%), power from 92.1 to 92.2
+mW and the IR drop from 2.199% to 2.202% (estimates, typical-only macro
+views). The ``[[fault]]`` ``ecn_port_left_tied`` passed: with
+``desc_data[89]`` tied low again the proof fails.
 
 The frozen check passed on placement, pins, pin order and outline, with the
 393 removed cells under ``except``. The project's checks passed on the ECO's

@@ -14,7 +14,7 @@ The RTL is frozen (`doc/specification.rst`, RTL freeze). The design is one flat 
 
 ## Targets and results
 
-Release 1.0 figures are from the build of `a393798` (runs `route_5`, `eco_8`, `final_4`, `signoff_4`, `release_1`). Release 1.1 figures are from the ECO run `ecn_9` on the final database of `final_4` and its sign-off run `ecn_signoff_1`, made with the scripts of @COMMIT@ in a development build, not from one clean checkout.
+Release 1.0 figures are from the build of `a393798` (runs `route_5`, `eco_8`, `final_4`, `signoff_4`, `release_1`). Release 1.1 figures are from the ECO run `ecn_9` on the final database of `final_4` and its sign-off run `ecn_signoff_1`, made with the scripts of `b5ed884` in a development build, not from one clean checkout.
 
 | Target | Limit | Release 1.0 | Release 1.1 | Run |
 |---|---|---|---|---|
@@ -28,12 +28,12 @@ Release 1.0 figures are from the build of `a393798` (runs `route_5`, `eco_8`, `f
 | Beat latency | 9 cycles at most | 8 cycles | 8 cycles | bench |
 | Outline | die area at most 20,856 um2 (locked goal) | die 129.60 x 160.92 um (20,855.2 um2) | the same, frozen | `release_1`, `ecn_signoff_1` |
 | SLVT share | 32% of cells at most | 2.91% (1,453 of 49,885) | 3.07% (1,549 of 50,378) | `make check-slvt` |
-| Static IR drop | 3% per rail | 2.20% VDD, 1.85% VSS at 92.1 mW (estimate) | @IR@ (estimate) | `release_1`, `ecn_signoff_1` |
+| Static IR drop | 3% per rail | 2.20% VDD, 1.85% VSS at 92.1 mW (estimate) | 2.20% worst rail at 92.2 mW (estimate) | `release_1`, `ecn_signoff_1` |
 | DRC | no class beyond a stock block's | 0 judged markers, 3 draws of 45 windows | 0 judged markers, 45 windows | `release_1`, `ecn_signoff_1` |
 | Scan chains | at most 400 flops, one domain each | 28 chains, 9,338 flops | 28 chains, 9,388 flops, longest 375 | `make check-scan-shift` |
 | Equivalence | the netlist proves against its synthesis | passed | **2 of 9,388 registers differ** (`read_data_q[25]`, `[31]`), open | `release_1`, `ecn_signoff_1` |
 | ECO, frozen | placement, pins, pin order, outline kept | (1.0 ECO keeps 49,786 of 51,022 wires, `eco_8`) | kept, 393 removed start cells listed | `ecn_signoff_1` |
-| ECO goals | cells moved 0; cells added and nets rerouted at most twice the estimate (2,100 and 3,200) | | @GOALS@ | `ecn_signoff_1` |
+| ECO goals | cells moved 0; cells added and nets rerouted at most twice the estimate (2,100 and 3,200) | | cells moved 0, cells added 886, nets rerouted 2,194, start cells resized 3 | `ecn_signoff_1` |
 | Withdrawn 256x128 macro | none | none, the guard stops on a planted one | the same | `make flow-withdrawn-selftest` |
 | Size | about 50,000 instances | 39,925 cells synthesized, 49,885 placed | 40,247 synthesized, 50,378 placed | `release_1`, `ecn_9` |
 
