@@ -653,10 +653,15 @@ dense patterns). A register input, macro input or output port is reached by
 the change when its signature differs, or when its new cone reads an input
 that the routed cone does not. The new cone of each such endpoint is copied
 until it meets a routed net with the same signature and no new input, and the
-old logic that then drives nothing is removed. Pairing cells by structure
-does not serve, because two synthesis runs buffer and restructure even
-unchanged logic differently. The sign-off equivalence check, not the script,
-shows that the patch is right.
+old logic that then drives nothing is removed. Each routed net that the copy
+reuses is then proved equal to the new net by Yosys's SAT solver, on the two
+cones down to the named ports, registers and macro pins. A reuse that is
+refuted, or not decided within two minutes, is dropped and that cell copied
+instead, until every reuse is proved. Pairing cells by structure does not
+serve, because two synthesis runs buffer and restructure even unchanged logic
+differently. Endpoints that the signatures judge unchanged are not proved by
+the script; the sign-off equivalence check shows that the whole patch is
+right.
 
 The ECO then repairs in two rounds with release 1.0's cells locked in place.
 The first round times the new nets on placement estimates and routes only

@@ -5,14 +5,19 @@ Both netlists are simulated on the same random values of their ports, registers 
 which keep their names, so every net gets a signature of a few thousand patterns. A register, macro
 input or output port whose input signature differs between the two netlists is an endpoint that the
 change reaches. The new netlist's cone of each such endpoint is copied until it meets a net that the
-routed netlist already has with the same signature. The result is a Tcl script of calls to the ECO
-stage's procedures, and a report. Sign-off's equivalence proof, not this script, shows the patch right.
+routed netlist already has with the same signature. Each such reuse is then proved by Yosys's SAT
+solver on the two cones down to the named leaves; a reuse that is refuted or not decided within the
+time-out is dropped and that cone copied further, until every reuse is proved. The result is a Tcl
+script of calls to the ECO stage's procedures, and a report. Endpoints that the signatures judge
+unchanged are not proved here; sign-off's equivalence proof, not this script, shows the patch right.
 """
 
 import argparse
 import gzip
+import os
 import random
 import re
+import subprocess
 import sys
 from collections import defaultdict
 
@@ -51,10 +56,14 @@ def read_library(paths):
     return cells
 
 
-def compile_function(text):
+def function_text(text):
+    """A Liberty function in the operators that Python and Verilog share."""
     expression = text.replace('!', ' ~').replace('*', ' & ').replace('+', ' | ')
-    expression = re.sub(r"(\w+)'", r'(~\1)', expression)
-    return compile(expression.strip(), text, 'eval')
+    return re.sub(r"(\w+)'", r'(~\1)', expression).strip()
+
+
+def compile_function(text):
+    return compile(function_text(text), text, 'eval')
 
 
 # STRUCTURAL VERILOG
@@ -288,25 +297,121 @@ class Simulator:
         return self.supports[net]
 
     def direct(self, net):
+        symbol = self.symbol(net)
+        if symbol is None:
+            return None
+        if symbol[0] == 'const':
+            return (MASK if symbol[1] else 0), 0
+        _, key, inverted = symbol
+        state = leaf_value(key)
+        return (~state & MASK if inverted else state), leaf_bit(key)
+
+    def symbol(self, net):
+        """('const', value), ('leaf', key, inverted) or None for a net that a logic cell drives."""
         if net.startswith("1'b"):
-            return (MASK if net[3] == '1' else 0), 0
+            return ('const', net[3] == '1')
         if net not in self.view.driver:
             if self.view.netlist.ports.get(net) == 'input':
                 if net in HELD_LOW:
-                    return 0, 0
-                return leaf_value('port ' + net), leaf_bit('port ' + net)
+                    return ('const', False)
+                return ('leaf', 'port ' + net, False)
             sys.exit('eco_patch: net %s has no driver' % net)
         name, pin = self.view.driver[net]
         master = self.view.master(name)
         if master.startswith('TIEHI') or master.startswith('TIELO'):
-            return (MASK if master.startswith('TIEHI') else 0), 0
+            return ('const', master.startswith('TIEHI'))
         if LEAF.match(master):
             name = self.names.get(name, name)
             if pin in ('QN', 'Q'):
-                state = leaf_value('state ' + name)
-                return (~state & MASK if pin == 'QN' else state), leaf_bit('state ' + name)
-            return leaf_value('%s %s' % (name, pin)), leaf_bit('%s %s' % (name, pin))
+                return ('leaf', 'state ' + name, pin == 'QN')
+            return ('leaf', '%s %s' % (name, pin), False)
         return None
+
+
+# PROOF OF REUSED NETS
+class Prover:
+    """Proves with Yosys's SAT solver that a new net and a routed net are one function of the leaves
+    (ports, registers, clock gates and macro pins by name, scan_en and scan_mode at 0)."""
+
+    def __init__(self, sims, folder, timeout):
+        self.sims = sims
+        self.folder = folder
+        self.timeout = timeout
+        self.results = {}
+        self.runs = 0
+
+    def cone(self, sim, net, prefix, lines, leaves):
+        wires = {}
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in wires:
+                stack.pop()
+                continue
+            symbol = sim.symbol(current)
+            if symbol is not None:
+                if symbol[0] == 'const':
+                    wires[current] = "1'b1" if symbol[1] else "1'b0"
+                else:
+                    leaf = leaves.setdefault(symbol[1], 'l%d' % len(leaves))
+                    wires[current] = '(~%s)' % leaf if symbol[2] else leaf
+                stack.pop()
+                continue
+            name, pin = sim.view.driver[current]
+            pending = [n for n in sim.view.inputs[name].values() if n not in wires]
+            if pending:
+                stack.extend(pending)
+                continue
+            master = sim.view.master(name)
+            text = sim.library[master]['func'].get(pin)
+            if text is None:
+                sys.exit('eco_patch: %s pin %s has no function' % (master, pin))
+            scope = {p.split('[')[0]: wires[n] for p, n in sim.view.inputs[name].items()}
+            expression = re.sub(r'\b[A-Za-z_]\w*\b', lambda m: scope[m.group(0)], function_text(text))
+            wire = '%s%d' % (prefix, len(wires))
+            lines.append('  wire %s = %s;' % (wire, expression))
+            wires[current] = wire
+            stack.pop()
+        return wires[net]
+
+    def prove(self, pairs):
+        """Decides each pair of (new net, routed net) not yet decided; True where proved equal."""
+        pairs = sorted(set(p for p in pairs if p not in self.results))
+        if not pairs:
+            return
+        self.runs += 1
+        base = os.path.join(self.folder, 'eco_patch_proof_%d' % self.runs)
+        with open(base + '.v', 'w') as handle:
+            handle.write('// Generated by flow/scripts/eco_patch.py: one miter for each reused net\n')
+            for index, (new_net, routed_net) in enumerate(pairs):
+                lines, leaves = [], {}
+                a = self.cone(self.sims[0], new_net, 'a', lines, leaves)
+                b = self.cone(self.sims[1], routed_net, 'b', lines, leaves)
+                ports = ''.join('input %s, ' % leaf for leaf in leaves.values())
+                handle.write('module pair_%d(%soutput d);\n' % (index, ports))
+                handle.write('\n'.join(lines) + '\n')
+                handle.write('  assign d = %s ^ %s;\nendmodule\n' % (a, b))
+        with open(base + '.ys', 'w') as handle:
+            handle.write('read_verilog %s.v\n' % base)
+            for index in range(len(pairs)):
+                handle.write('log ECO_PAIR %d\nsat -prove d 0 -timeout %d pair_%d\n' % (index, self.timeout, index))
+        yosys = os.environ.get('YOSYS_EXE', 'yosys')
+        run = subprocess.run([yosys, '-q', '-l', base + '.log', '-s', base + '.ys'],
+                             stdout=subprocess.DEVNULL, stderr=subprocess.PIPE, text=True)
+        if run.returncode != 0:
+            sys.exit('eco_patch: yosys failed on %s.ys: %s' % (base, run.stderr.strip()[-500:]))
+        verdicts = {}
+        current = None
+        with open(base + '.log') as handle:
+            for line in handle:
+                match = re.match(r'ECO_PAIR (\d+)$', line.strip())
+                if match:
+                    current = int(match.group(1))
+                elif current is not None and 'SAT proof finished' in line:
+                    verdicts[current] = 'no model found: SUCCESS!' in line
+        for index, pair in enumerate(pairs):
+            # A pair that the solver did not decide, for a time-out or any other reason, is not proved.
+            self.results[pair] = verdicts.get(index, False)
 
 
 def informative(signature):
@@ -322,6 +427,7 @@ def main():
     parser.add_argument('--tcl', required=True)
     parser.add_argument('--report', required=True)
     parser.add_argument('--prefix', default='ecn')
+    parser.add_argument('--timeout', type=int, default=120, help='seconds of SAT for each reused net')
     args = parser.parse_args()
 
     library = read_library(args.liberty)
@@ -397,97 +503,115 @@ def main():
             changed.append(('port', port, '', new.resolve(port)))
 
     # CONE COPY
-    lines = []
-    created = {}
-    connected = set()
-    realized = {}
-    counts = defaultdict(int)
-    port_nets = {net: port for kind, port, _, net in changed if kind == 'port'}
-    ties = [0]
+    # A reused net that the proof refutes is left out of the next pass, which copies its cell instead.
+    def copy_cones(refuted):
+        lines = []
+        created = {}
+        connected = set()
+        realized = {}
+        counts = defaultdict(int)
+        port_nets = {net: port for kind, port, _, net in changed if kind == 'port'}
+        ties = [0]
+        reused = set()
 
-    def word(text):
-        return '{%s}' % text
+        def word(text):
+            return '{%s}' % text
 
-    def tie(value):
-        ties[0] += 1
-        name = '%s_tie_%d' % (args.prefix, ties[0])
-        master, pin = ('TIEHIx1_ASAP7_75t_L', 'H') if value else ('TIELOx1_ASAP7_75t_L', 'L')
-        lines.append('eco_cell %s %s' % (word(name), master))
-        lines.append('eco_net %s' % word(name))
-        lines.append('eco_connect %s %s %s' % (word(name), pin, word(name)))
-        counts[master] += 1
-        return name
+        def tie(value):
+            ties[0] += 1
+            name = '%s_tie_%d' % (args.prefix, ties[0])
+            master, pin = ('TIEHIx1_ASAP7_75t_L', 'H') if value else ('TIELOx1_ASAP7_75t_L', 'L')
+            lines.append('eco_cell %s %s' % (word(name), master))
+            lines.append('eco_net %s' % word(name))
+            lines.append('eco_connect %s %s %s' % (word(name), pin, word(name)))
+            counts[master] += 1
+            return name
 
-    def target(net):
-        found = realized[net]
-        return tie(found[1]) if isinstance(found, tuple) else found
+        def target(net):
+            found = realized[net]
+            return tie(found[1]) if isinstance(found, tuple) else found
 
-    def realize(net):
-        stack = [net]
-        while stack:
-            current = stack[-1]
-            name, pin = new.driver.get(current, (None, None))
-            if current in realized and (name not in created or name in connected):
-                stack.pop()
-                continue
-            master = new.master(name) if name else ''
-            if master.startswith('TIEHI') or master.startswith('TIELO'):
-                realized[current] = ('const', master.startswith('TIEHI'))
-                stack.pop()
-                continue
-            signature = new_sim.value(current)
-            if current not in port_nets and informative(signature) and signature in by_signature \
-                    and same(current, by_signature[signature]):
-                realized[current] = by_signature[signature]
-                stack.pop()
-                continue
-            if name is None:
-                sys.exit('eco_patch: new net %s has no driver and no routed match' % current)
-            if LEAF.match(master) and renamed.get(name, name) in routed.netlist.cells:
-                realized[current] = routed.outputs[renamed.get(name, name)][pin]
-                stack.pop()
-                continue
-            if name not in created:
-                created[name] = name if LEAF.match(master) else '%s_%s' % (args.prefix, name.strip('_'))
-                lines.append('eco_cell %s %s' % (word(created[name]), master))
-                counts[master] += 1
-                for out_pin, out_net in new.outputs[name].items():
-                    if out_net in port_nets:
-                        lines.append('eco_drive_port %s %s %s' % (word(created[name]), out_pin, word(port_nets[out_net])))
-                        realized[out_net] = port_nets[out_net]
-                    else:
-                        routed_name = '%s_%s' % (args.prefix, re.sub(r'[^A-Za-z0-9_]+', '_', out_net).strip('_'))
-                        lines.append('eco_net %s' % word(routed_name))
-                        lines.append('eco_connect %s %s %s' % (word(created[name]), out_pin, word(routed_name)))
-                        realized[out_net] = routed_name
-            if LEAF.match(master):
+        def realize(net):
+            stack = [net]
+            while stack:
+                current = stack[-1]
+                name, pin = new.driver.get(current, (None, None))
+                if current in realized and (name not in created or name in connected):
+                    stack.pop()
+                    continue
+                master = new.master(name) if name else ''
+                if master.startswith('TIEHI') or master.startswith('TIELO'):
+                    realized[current] = ('const', master.startswith('TIEHI'))
+                    stack.pop()
+                    continue
+                signature = new_sim.value(current)
+                if current not in port_nets and informative(signature) and signature in by_signature \
+                        and (current, by_signature[signature]) not in refuted \
+                        and same(current, by_signature[signature]):
+                    realized[current] = by_signature[signature]
+                    reused.add((current, by_signature[signature]))
+                    stack.pop()
+                    continue
+                if name is None:
+                    sys.exit('eco_patch: new net %s has no driver and no routed match' % current)
+                if LEAF.match(master) and renamed.get(name, name) in routed.netlist.cells:
+                    realized[current] = routed.outputs[renamed.get(name, name)][pin]
+                    stack.pop()
+                    continue
+                if name not in created:
+                    created[name] = name if LEAF.match(master) else '%s_%s' % (args.prefix, name.strip('_'))
+                    lines.append('eco_cell %s %s' % (word(created[name]), master))
+                    counts[master] += 1
+                    for out_pin, out_net in new.outputs[name].items():
+                        if out_net in port_nets:
+                            lines.append('eco_drive_port %s %s %s' % (word(created[name]), out_pin, word(port_nets[out_net])))
+                            realized[out_net] = port_nets[out_net]
+                        else:
+                            routed_name = '%s_%s' % (args.prefix, re.sub(r'[^A-Za-z0-9_]+', '_', out_net).strip('_'))
+                            lines.append('eco_net %s' % word(routed_name))
+                            lines.append('eco_connect %s %s %s' % (word(created[name]), out_pin, word(routed_name)))
+                            realized[out_net] = routed_name
+                if LEAF.match(master):
+                    connected.add(name)
+                    stack.pop()
+                    continue
+                pending = [n for n in new.inputs[name].values() if n not in realized]
+                if pending:
+                    stack.extend(pending)
+                    continue
+                for in_pin, in_net in new.inputs[name].items():
+                    lines.append('eco_connect %s %s %s' % (word(created[name]), in_pin, word(target(in_net))))
                 connected.add(name)
                 stack.pop()
-                continue
-            pending = [n for n in new.inputs[name].values() if n not in realized]
-            if pending:
-                stack.extend(pending)
-                continue
-            for in_pin, in_net in new.inputs[name].items():
-                lines.append('eco_connect %s %s %s' % (word(created[name]), in_pin, word(target(in_net))))
-            connected.add(name)
-            stack.pop()
-        return realized[net]
+            return realized[net]
 
-    for name in new_leaves:
-        for net in new.outputs[name].values():
-            realize(net)
-    for name in new_leaves:
-        for pin, net in new.inputs[name].items():
-            if pin in CLOCK_PINS:
-                lines.append('eco_clock %s %s %s' % (word(created[name]), pin, word(clock_source(new, net))))
-            else:
+        for name in new_leaves:
+            for net in new.outputs[name].values():
                 realize(net)
-                lines.append('eco_connect %s %s %s' % (word(created[name]), pin, word(target(net))))
-    for kind, name, pin, net in changed:
-        realize(net)
-        if kind == 'pin':
-            lines.append('eco_endpoint %s %s %s' % (word(name), pin, word(target(net))))
+        for name in new_leaves:
+            for pin, net in new.inputs[name].items():
+                if pin in CLOCK_PINS:
+                    lines.append('eco_clock %s %s %s' % (word(created[name]), pin, word(clock_source(new, net))))
+                else:
+                    realize(net)
+                    lines.append('eco_connect %s %s %s' % (word(created[name]), pin, word(target(net))))
+        for kind, name, pin, net in changed:
+            realize(net)
+            if kind == 'pin':
+                lines.append('eco_endpoint %s %s %s' % (word(name), pin, word(target(net))))
+        return lines, counts, reused
+
+    prover = Prover((new_sim, routed_sim), os.path.dirname(os.path.abspath(args.report)), args.timeout)
+    refuted = set()
+    passes = 0
+    while True:
+        passes += 1
+        lines, counts, reused = copy_cones(refuted)
+        prover.prove(reused)
+        wrong = set(pair for pair in reused if not prover.results[pair])
+        if not wrong:
+            break
+        refuted |= wrong
 
     with open(args.tcl, 'w') as handle:
         handle.write('# Generated by flow/scripts/eco_patch.py from %s onto %s\n' % (args.new_synth, args.routed))
@@ -499,6 +623,10 @@ def main():
         handle.write('eco_patch: %d changed endpoints\n' % len(changed))
         for kind, name, pin, _ in changed:
             handle.write('  changed %s %s %s\n' % (kind, name, pin))
+        handle.write('eco_patch: %d reused nets proved by SAT, %d refuted or undecided and copied, in %d passes\n'
+                     % (len(reused), len(refuted), passes))
+        for new_net, routed_net in sorted(refuted):
+            handle.write('  refuted %s as %s\n' % (new_net, routed_net))
         handle.write('eco_patch: %d cells to add\n' % sum(counts.values()))
         for master in sorted(counts):
             handle.write('  %5d %s\n' % (counts[master], master))
