@@ -270,6 +270,27 @@ bench) and in full with coverage, mutants and the netlists. A clear and an
 event of counter 16 in the same core cycle are only met, not checked to the
 cycle, as for counters 0 to 15 (see Weaknesses).
 
+Proof of the ECO
+~~~~~~~~~~~~~~~~
+
+Sign-off's ``equiv`` proves the ECO's final netlist against the patched
+synthesis, and ``rtl`` against the patched RTL. Two checks of the project's
+own stand beside them:
+
+* ``flow/scripts/eco_patch.py`` proves each routed net that its patch reuses
+  equal to the new net, by Yosys's SAT solver on both cones down to the named
+  leaves. In ``ecn_10`` it proved 529 reuses and refuted 5, which it then
+  copied. Those five, found by signatures alone, had left two bits of
+  ``read_data_q`` wrong in ``ecn_9``.
+* ``make ecn-check-bdd`` (``scripts/check_register_bdd.py``) stands in for the
+  64 CRC term registers ``u_icrc_check.s2_term`` that ``equiv`` leaves
+  undecided (``signoff/pending``, a ``tool:`` row). It builds a miter of each
+  register's next state in the final netlist and in the patched synthesis,
+  which ABC collapses to a BDD that must be the constant 0. Its self-test
+  (``make check-register-bdd-selftest``, in CI) proves a rebalanced XOR tree
+  and an AND rewritten as NAND and XNOR equal, and finds the one register of
+  ``tests/cases/register_bdd_final_bad.v`` whose XOR was made an XNOR.
+
 Weaknesses
 ----------
 

@@ -88,7 +88,20 @@ ecn-checks: ecn-src
 	$(MAKE) --no-print-directory check-scan-shift SCAN_DB=$(ECN_FINAL) CHECKS_BUILD=$(ECN_CHECKS) || failed=1; \
 	XCHECK_ROOT=$(ECN_SRC) $(MAKE) --no-print-directory check-x-after-reset CHECKS_BUILD=$(ECN_CHECKS) || failed=1; \
 	$(MAKE) --no-print-directory check-shift-hold SHIFT_DB=$(ECN_RESULTS)/5_route.odb CHECKS_BUILD=$(ECN_CHECKS) || failed=1; \
+	$(MAKE) --no-print-directory ecn-check-bdd || failed=1; \
 	exit $$failed
+
+# BDD PROOF OF THE CRC TERMS
+# Sign-off's equivalence check leaves the 64 CRC term registers of the ICRC checker undecided: the
+# patched synthesis builds their XOR trees differently from release 1.0's, and its SAT runs stop at a
+# bound on conflicts. This check stands in for those registers (signoff/pending): it proves their
+# next states in the final netlist equal to the patched synthesis by BDDs.
+ECN_BDD_REGISTERS := u_icrc_check.s2_term*
+.PHONY: ecn-check-bdd
+ecn-check-bdd:
+	@[ -s $(ECN_RESULTS)/6_final.v ] || { echo "FAIL check-register-bdd no final netlist $(ECN_RESULTS)/6_final.v"; exit 1; }
+	python3 scripts/check_register_bdd.py $(ECN_RESULTS)/1_2_yosys.v $(ECN_RESULTS)/6_final.v \
+	  --liberty $(ECN_LIBS) --registers '$(ECN_BDD_REGISTERS)' --work $(ECN_CHECKS)/register-bdd
 
 # HAND-OFF VIEWS OF RELEASE 1.1
 ecn-handoff:
@@ -133,7 +146,7 @@ ecn-except:
 
 # LAYOUT PICTURE WITH THE ECO CELLS
 # Cells of the final database that the start (5_5_ecn_before.def) lacks, fill, decap and taps aside.
-ECN_IMAGE ?= runs/ecn_9_eco_cells.png
+ECN_IMAGE ?= runs/ecn_10_eco_cells.png
 
 .PHONY: ecn-image
 ecn-image:

@@ -15,3 +15,19 @@ rxv,setup_slack_ns,0.023059
 rxv,synth_cells,39925
 rxv,timed_endpoints,50479
 rxv,wire_length_um,414117
+rxv_ecn,bench_bytes_per_cycle,64
+rxv_ecn,bench_descriptors_per_cycle,1
+rxv_ecn,bench_latency_cycles,8
+rxv_ecn,cell_area_um2,7243.81
+rxv_ecn,core_area_um2,19618.8
+rxv_ecn,die_area_um2,20855.2
+rxv_ecn,excepted_endpoints,23856
+rxv_ecn,exceptions,24
+rxv_ecn,hold_slack_ns,0.009853
+rxv_ecn,max_delays_ns,2.25
+rxv_ecn,period_ns,1
+rxv_ecn,power_mw,92.247
+rxv_ecn,setup_slack_ns,0.013385
+rxv_ecn,synth_cells,40247
+rxv_ecn,timed_endpoints,50731
+rxv_ecn,wire_length_um,429616

@@ -16,7 +16,8 @@ ASAP7_CELL_LEFS := $(ASAP7_HOME)/lef/asap7_tech_1x_201209.lef \
 .PHONY: checks checks-selftest
 checks: check-slvt check-scan-shift check-x-after-reset check-shift-hold
 checks-selftest: check-slvt-selftest check-scan-shift-selftest check-x-after-reset-selftest check-shift-hold-selftest \
-  report-clock-tree-selftest report-hold-buffers-selftest report-power-groups-selftest report-port-hold-selftest eco-wires-selftest
+  report-clock-tree-selftest report-hold-buffers-selftest report-power-groups-selftest report-port-hold-selftest eco-wires-selftest \
+  check-register-bdd-selftest
 
 # SLVT SHARE
 SLVT_DB ?= $(call flow_database,6_final.odb 5_route.odb 4_cts.odb 3_place.odb 3_5_place_dp.odb)
@@ -153,3 +154,24 @@ check-shift-hold-selftest:
 	echo "missing clk_reg found: $$clock_lost, stopped clock gates found: $$gates_stopped"; \
 	if [ $$clock_lost -eq 1 ] && [ $$gates_stopped -eq 1 ]; then echo "PASS check-shift-hold-selftest"; \
 	else echo "FAIL check-shift-hold-selftest"; exit 1; fi
+
+# BDD PROOF OF REGISTERS
+# The check must prove both registers of the case equal in the rebalanced netlist, and find crc_q,
+# and only crc_q, different where one XOR of its tree is an XNOR.
+BDD_CASE_LIBS := $(ASAP7_HOME)/lib/NLDM/asap7sc7p5t_SIMPLE_LVT_SS_nldm_211120.lib.gz \
+                 $(ASAP7_HOME)/lib/NLDM/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
+.PHONY: check-register-bdd-selftest
+check-register-bdd-selftest:
+	@mkdir -p $(CHECKS_BUILD)
+	@python3 scripts/check_register_bdd.py tests/cases/register_bdd_synth.v tests/cases/register_bdd_final_good.v \
+	  --liberty $(BDD_CASE_LIBS) --registers '*_q*' --work $(CHECKS_BUILD)/register-bdd-good \
+	  > $(CHECKS_BUILD)/register-bdd-good.log 2>&1; good=$$?; \
+	python3 scripts/check_register_bdd.py tests/cases/register_bdd_synth.v tests/cases/register_bdd_final_bad.v \
+	  --liberty $(BDD_CASE_LIBS) --registers '*_q*' --work $(CHECKS_BUILD)/register-bdd-bad \
+	  > $(CHECKS_BUILD)/register-bdd-bad.log 2>&1; bad=$$?; \
+	cat $(CHECKS_BUILD)/register-bdd-good.log $(CHECKS_BUILD)/register-bdd-bad.log; \
+	if [ $$good -eq 0 ] && grep -q '^PASS check-register-bdd 2 of 2' $(CHECKS_BUILD)/register-bdd-good.log \
+	  && [ $$bad -ne 0 ] && grep -q 'not proved: crc_q.* (differs)' $(CHECKS_BUILD)/register-bdd-bad.log \
+	  && ! grep -q 'not proved: masked_q' $(CHECKS_BUILD)/register-bdd-bad.log \
+	  && grep -q '^FAIL check-register-bdd 1 of 2' $(CHECKS_BUILD)/register-bdd-bad.log; \
+	then echo "PASS check-register-bdd-selftest"; else echo "FAIL check-register-bdd-selftest"; exit 1; fi
