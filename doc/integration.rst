@@ -476,26 +476,26 @@ database. For the chip, these things change:
   them, and the longest chain has 375 flops.
 * The views of release 1.1 must replace release 1.0's, since
   ``desc_data[89]`` has a timing arc now and the ECO rerouted 1,575 and then
-  208 nets, some of them near the ports.
+  218 nets (``ecn_10``), some of them near the ports.
 
 ``make ecn-handoff`` writes the views of release 1.1 into
 ``build/handoff-ecn`` from the ECO's final database, with the same checks as
-release 1.0's (see Hand-off views). Its MANIFEST names run ``ecn_9``. In the development build it was written from a tree with
-edited documents, so it says ``dirty``. The LEF has the size of release 1.0's (404,764 bytes), and
-the GDS has 65,902,718 bytes.
+release 1.0's (see Hand-off views). Its MANIFEST names the run and the
+commit it was built from, and says whether the tree was clean.
 
 .. csv-table:: Release 1.1 against release 1.0
-   :header: "Figure", "Release 1.0 (``release_1``)", "Release 1.1 (``ecn_signoff_1``)"
+   :header: "Figure", "Release 1.0 (``release_1``)", "Release 1.1 (``ecn_signoff_2``)"
    :widths: 34, 33, 33
 
-   "Setup WNS, func SS / TT / FF", "+23.1 / +114.1 / +157.7 ps", "+8.1 / +110.5 / +153.5 ps"
-   "Setup WNS, shift SS / TT / FF", "+813.7 / +872.1 / +904.0 ps", "+812.8 / +871.8 / +904.1 ps"
-   "Hold WNS, SS / TT / FF (both modes)", "+13.3 / +13.3 / +6.2 ps", "+17.9 / +17.1 / +9.4 ps"
-   "Hold endpoints under 10 ps at FF", "27, inputs 2", "20, all between registers, inputs 0"
+   "Setup WNS, func SS / TT / FF", "+23.1 / +114.1 / +157.7 ps", "+13.4 / +115.2 / +157.2 ps"
+   "Setup WNS, shift SS / TT / FF", "+813.7 / +872.1 / +904.0 ps", "+812.0 / +871.3 / +903.8 ps"
+   "Hold WNS, SS / TT / FF (both modes)", "+13.3 / +13.3 / +6.2 ps", "+18.0 / +17.0 / +9.9 ps"
+   "Hold endpoints under 10 ps at FF", "27, inputs 2", "3, all between registers, inputs 0"
    "Worst input hold at FF", "+8.3 ps (``pt_in[306]``)", "+10.5 ps (``pt_in[134]``)"
-   "Worst output hold at FF", "+32.3 ps", "+31.8 ps (``tx_data[187]``)"
+   "Worst output hold at FF", "+32.3 ps", "+31.7 ps (``tx_data[187]``)"
    "Scan flops, chains, longest chain", "9,338, 28, (see Test)", "9,388, 28, 375"
-   "Equivalence with the synthesis", "passed", "2 registers differ (open)"
+   "Equivalence with the synthesis", "passed", "no register differs; 64 CRC registers undecided by sign-off and proved by BDDs (open, tool row)"
+   "Comparison with the RTL", "passed", "passed"
 
 Known limits
 ------------
@@ -504,7 +504,7 @@ Known limits
    :header: "Limit", "Figure", "Run"
    :widths: 30, 55, 15
 
-   "Release 1.1 is not signed off", "Its equivalence and RTL checks find two bits of ``u_reg_bridge.read_data_q`` (25 and 31) that differ from the patched design. Every other check passes, and the bench passes on the netlist. Do not integrate release 1.1 before this is fixed", ``ecn_signoff_1``
+   "Release 1.1 is not signed off", "Sign-off ends SIGNOFF OPEN on one row: its equivalence check leaves the 64 CRC term registers ``u_icrc_check.s2_term`` undecided, at a fixed bound of SAT conflicts. The project's BDD proof (``make ecn-check-bdd``) shows those 64 equal to the patched synthesis, and every other check passes, the comparison with the patched RTL included. Integrate release 1.1 only if the chip accepts that proof in place of sign-off's for these registers", ``ecn_signoff_2``
    "Macro timing and power rest on typical-only views, so they are estimates", "Macro delays derated by 10%. 55.5 of 92.1 mW are in the macros, 33.5 mW from the kit's models and 22.0 mW added on top by sign-off from the specification", ``release_1``
    "Hold at FF under the flow's 10 ps margin at 27 endpoints", "Worst +6.2 ps on the scan hop to ``u_rc_check.record_s5[131]``, and +8.3 ps on ``pt_in[306]`` and +9.4 ps on ``scan_in[17]`` (see Port timing). The router changed 35 clock nets that the ECO had not listed, and no second repair run followed. None misses", ``release_1``
    "Pass-through flops are not fenced into the edge bands", "Both stages sit mid-die at y 73 to 138 um over x 40 to 127 um, not in the 8.1 um bands at the south and north edges. The budgets are met, but the wires to the pins are longer than planned", ``final_4``

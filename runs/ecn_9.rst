@@ -236,11 +236,13 @@ and checked 12 files (die 129.600 by 160.920 um, 2,668 ports).
 ``runs/ecn_9_eco_cells.png`` marks the 886 cells that the final database has
 and the start lacks.
 
-Not done
---------
+Not done in this run
+--------------------
 
-* The fix of the two equivalence misses and a new run.
+* The fix of the two equivalence misses and a new run: done in ``ecn_10``
+  (:doc:`ecn_10`), where the patch script proves each reused net.
 * The release run of 1.1 from one clean checkout (``make signoff``, then
-  ``make ecn`` and ``signoff run --release`` on its GDS).
+  ``make ecn`` and ``signoff run --release`` on its GDS): see :doc:`ecn_10`
+  and the README.
 * ``make reports`` (clock tree, hold buffers, power by group, port hold) on
   the ECO's database.

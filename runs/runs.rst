@@ -266,11 +266,28 @@ layout-image``).
      - 0
      - 0 judged
      - SIGNOFF FAIL: equiv and rtl, 2 bits of ``read_data_q``
+   * - ``ecn_10``
+     - ECN ECO to GDS, two rounds, reuses proved
+     - +4.0
+     - 0
+     - +10.0 (FF)
+     - 0
+     - 0 router
+     - ECO's own view after the second round; 767 cells copied
+   * - ``ecn_signoff_2``
+     - ``signoff run signoff/rxv_ecn.toml --record`` on ``ecn_10``
+     - +13.4
+     - 0
+     - +9.9 (FF), +18.0 (SS)
+     - 0
+     - 0 judged
+     - SIGNOFF OPEN: 64 CRC registers undecided in equiv (tool row)
 
-``ecn_1`` to ``ecn_9`` are the ECO of release 1.1 on the final database of ``final_4``, in a
-development build (12 threads), and ``ecn_signoff_1`` is the sign-off of ``ecn_9``. The slack of
-``ecn_9`` is the ECO's own view after its second round, that of ``ecn_4`` its extraction after the
-first round, and that of ``ecn_7`` sign-off's. The record is :doc:`ecn_9`.
+``ecn_1`` to ``ecn_10`` are the ECO of release 1.1 on the final database of ``final_4``, in a
+development build (12 threads), and ``ecn_signoff_1`` and ``ecn_signoff_2`` are the sign-offs of
+``ecn_9`` and ``ecn_10``. The slack of ``ecn_9`` and ``ecn_10`` is the ECO's own view after its
+second round, that of ``ecn_4`` its extraction after the first round, and that of ``ecn_7``
+sign-off's. The records are :doc:`ecn_9` and :doc:`ecn_10`.
 
 ``route_5``, ``eco_8``, ``final_4`` and ``signoff_4`` are one ``make signoff`` from a clean
 clone with an empty build folder (12 threads), started on ``86109ab`` (the lock with the outline
@@ -345,5 +362,5 @@ point), so no ECO database was written; its figures are the stage's own view bef
 one OpenRCX extraction in the flow's own session with both corners loaded,
 not from ``signoff``. ``route_1.png`` is the routed layout.
 
-The records: :doc:`ecn_9`, :doc:`synth_1`, :doc:`place_1`, :doc:`cts_1`, :doc:`cts_skew`,
+The records: :doc:`ecn_10`, :doc:`ecn_9`, :doc:`synth_1`, :doc:`place_1`, :doc:`cts_1`, :doc:`cts_skew`,
 :doc:`cts_scan_order`, :doc:`route_2`, :doc:`signoff_1`, :doc:`signoff_2`, :doc:`signoff_3`.
