@@ -6,7 +6,7 @@ Kabosu-RXV (`rxv`, top module `rxv_top`) is the RoCEv2 reliable-connection recei
 
 Layout of run `final_4` after routing and fill, with standard cells coloured by unit: stream pipeline cyan, segment aligner green, ICRC yellow, context store red, checker orange, descriptor queue magenta, event counters brown, pass-through stages pink and register bridge blue. The eight macros are teal and carry their names. Synthesized logic takes the unit of the nearest named cell it drives, and the cells that the flow added (clock tree, hold and repair buffers) are gray.
 
-Release 1.1 adds the ECN congestion mark: descriptor bit 89 (`ecn_ce`) is set for a packet whose IP ECN field is at Congestion Experienced, and event counter 16 (`ECN_CE`, 0x0140) counts the marked descriptors (`doc/interface.rst`, Release 1.1). It is built as an ECO on release 1.0's final database. The RTL and test change is a patch in `eco/` that make applies to a copy of the sources, so the RTL and scripts of release 1.0 stay as they are and `make signoff` still builds release 1.0. `make ecn` takes release 1.0's final database (building it when it is missing) through the ECO, its sign-off `signoff/rxv_ecn.toml`, the project's checks and the hand-off views. The figures of release 1.1 below come from a development build of the ECO (runs `ecn_10`, `ecn_signoff_2`) on the final database of `final_4`. Release 1.1 is not signed off: its sign-off ends `SIGNOFF OPEN`, since sign-off's equivalence check leaves the 64 CRC term registers of the ICRC checker undecided. That is a `tool:` row in `signoff/pending`, and the project's BDD proof `make ecn-check-bdd` stands in for those registers (see Open and known limits). Every other check passes, the comparison with the patched RTL included.
+Release 1.1 adds the ECN congestion mark: descriptor bit 89 (`ecn_ce`) is set for a packet whose IP ECN field is at Congestion Experienced, and event counter 16 (`ECN_CE`, 0x0140) counts the marked descriptors (`doc/interface.rst`, Release 1.1). It is built as an ECO on release 1.0's final database. The RTL and test change is a patch in `eco/` that make applies to a copy of the sources, so the RTL and scripts of release 1.0 stay as they are and `make signoff` still builds release 1.0. `make ecn` takes release 1.0's final database (building it when it is missing) through the ECO, its sign-off `signoff/rxv_ecn.toml`, the project's checks and the hand-off views. The figures of release 1.1 below come from the ECO run `ecn_10` and its sign-off `ecn_signoff_2` in a development build. The release run from one clean checkout of `3a225de` (`runs/ecn_release.rst`) built release 1.0 with `make signoff` (`SIGNOFF PASS rxv: 30 passed`, databases equal bit for bit to `release_1`'s) and then release 1.1 with `make ecn`, whose final database equals `ecn_10`'s bit for bit. Release 1.1 is not signed off: its sign-off ends `SIGNOFF OPEN`, since sign-off's equivalence check leaves the 64 CRC term registers of the ICRC checker undecided. That is a `tool:` row in `signoff/pending`, and the project's BDD proof `make ecn-check-bdd` stands in for those registers (see Open and known limits). Every other check passes, the comparison with the patched RTL included.
 
 Release 1.0 was built by `make signoff` from a clean checkout with an empty build folder at commit `a393798`. Its whole `signoff` run on that GDS, `signoff_4`, ended `SIGNOFF PASS rxv: 30 passed` (frozen, antenna, rebuilt and levels not applicable). `signoff run --release` on the same GDS, `release_1`, ended `SIGNOFF PASS` with nothing open. `signoff/pending` holds no row for release 1.0. The outline is held to the locked goal of 20,856 um2. Both latencies are unchanged: a beat leaves 8 cycles after it enters (9 allowed), and the static context is read in one cycle with the bank select. The figures rest on the macros' typical-only timing views and on the kit's and the requirements' macro power, so they are estimates. `runs/signoff_4.rst` is the record of release 1.0, `runs/eco_7.rst` that of its post-route ECO, and `runs/ecn_9.rst` and `runs/ecn_10.rst` those of release 1.1.
 
@@ -14,7 +14,7 @@ The RTL of release 1.0 is frozen (`doc/specification.rst`, RTL freeze), and rele
 
 ## Targets and results
 
-Release 1.0 figures are from the build of `a393798` (runs `route_5`, `eco_8`, `final_4`, `signoff_4`, `release_1`). Release 1.1 figures are from the ECO run `ecn_10` on the final database of `final_4` and its sign-off run `ecn_signoff_2`, made with the scripts of `abac8ef` in a development build.
+Release 1.0 figures are from the build of `a393798` (runs `route_5`, `eco_8`, `final_4`, `signoff_4`, `release_1`). Release 1.1 figures are from the ECO run `ecn_10` on the final database of `final_4` and its sign-off run `ecn_signoff_2`, made with the scripts of `abac8ef` in a development build. The release build of `3a225de` (`ecn_11`, `ecn_release_1`) gave the same final database bit for bit.
 
 | Target | Limit | Release 1.0 | Release 1.1 | Run |
 |---|---|---|---|---|
@@ -37,7 +37,7 @@ Release 1.0 figures are from the build of `a393798` (runs `route_5`, `eco_8`, `f
 | Withdrawn 256x128 macro | none | none, the guard stops on a planted one | the same | `make flow-withdrawn-selftest` |
 | Size | about 50,000 instances | 39,925 cells synthesized, 49,885 placed | 40,247 synthesized, 50,387 placed | `release_1`, `ecn_signoff_2` |
 
-Runs are recorded in `runs/runs.rst`, with the records `runs/signoff_4.rst` (release 1.0) and `runs/ecn_9.rst` and `runs/ecn_10.rst` (the ECO). `runs/signoff.csv` holds the figures that `signoff run --record` wrote: the `rxv` rows on the GDS of `final_4`, the `rxv_ecn` rows on that of `ecn_10` (`ecn_signoff_2`).
+Runs are recorded in `runs/runs.rst`, with the records `runs/signoff_4.rst` (release 1.0), `runs/ecn_9.rst` and `runs/ecn_10.rst` (the ECO) and `runs/ecn_release.rst` (the release run of both). `runs/signoff.csv` holds the figures that `signoff run --record` wrote: the `rxv` rows on the GDS of `final_4`, the `rxv_ecn` rows on that of `ecn_10` (`ecn_signoff_2`).
 
 <img src="runs/ecn_10_eco_cells.png" width="360" alt="layout of ecn_10 with the 895 cells that the ECO added in red">
 
@@ -45,7 +45,7 @@ The ECO's cells in run `ecn_10`: counter 16 and the new read select beside the e
 
 ## Open and known limits
 
-Release 1.0 has nothing open in sign-off. Release 1.1 is not signed off: `signoff run signoff/rxv_ecn.toml` ends `SIGNOFF OPEN` (`ecn_signoff_2`), and `--release`, which allows nothing open, cannot pass. Its equivalence check finds no register that differs from the patched synthesis, but leaves the 64 CRC term registers `u_icrc_check.s2_term` undecided: the patched synthesis builds their XOR trees differently from release 1.0's, and the check's ABC run stops at a fixed bound of 50,000 conflicts, which `patience` does not raise. That is the `tool:` row of `signoff/pending`. The project's `make ecn-check-bdd` (`scripts/check_register_bdd.py`, part of `make ecn-checks`) stands in for those 64 registers only: it collapses each register's miter of final netlist and patched synthesis to a BDD, which must be the constant 0, and all 64 are. Sign-off's comparison with the patched RTL passes. These are known and listed in the records:
+Release 1.0 has nothing open in sign-off. Release 1.1 is not signed off: `signoff run signoff/rxv_ecn.toml` ends `SIGNOFF OPEN` (`ecn_signoff_2`), and `--release`, which allows nothing open, ends `SIGNOFF FAIL rxv_ecn: 30 passed; failed: equiv` (`ecn_release_1`). Its equivalence check finds no register that differs from the patched synthesis, but leaves the 64 CRC term registers `u_icrc_check.s2_term` undecided: the patched synthesis builds their XOR trees differently from release 1.0's, and the check's ABC run stops at a fixed bound of 50,000 conflicts, which `patience` does not raise. That is the `tool:` row of `signoff/pending`. The project's `make ecn-check-bdd` (`scripts/check_register_bdd.py`, part of `make ecn-checks`) stands in for those 64 registers only: it collapses each register's miter of final netlist and patched synthesis to a BDD, which must be the constant 0, and all 64 are. Sign-off's comparison with the patched RTL passes. These are known and listed in the records:
 
 - Release 1.1's ECO finds the logic to copy by simulation signatures (`flow/scripts/eco_patch.py`). Since `ecn_10` it proves each routed net that it reuses by SAT, and it refuted 5 of 534 there, which had made two bits of `read_data_q` wrong in `ecn_9`. Endpoints that the signatures judge unchanged are not proved by the script; sign-off's equivalence check proves them.
 - Hold at FF: release 1.0 has 27 endpoints under the flow's 10 ps margin. In release 1.1, whose second repair round works on its own extraction, 3 remain, all between registers of the stream delay (worst +9.9 ps), because that round's route took a tenth of a ps back. No third round was run.
