@@ -50,6 +50,13 @@ the figures of ``ecn_10`` and ``ecn_signoff_2`` are those of this build.
     PASS check-shift-hold FF
     PASS check-register-bdd 64 of 64 registers proved equal by BDDs (u_icrc_check.s2_term*)
 
+``make ecn`` ended ``ecn: 3 passed, 0 failed``. Its sign-off ``ecn_signoff_3``
+ended ``SIGNOFF OPEN rxv_ecn (not signed off): 30 passed; open: equiv``, and
+``make ecn-handoff`` wrote and checked 12 files (``PASS check-handoff 12 files
+in build/handoff-ecn, die 129.600 BY 160.920, 2668 ports``). Their MANIFEST
+names commit ``3a225de`` and a clean tree, and its run is ``unnamed`` because
+the run was started without ``HANDOFF_RUN``.
+
 ``ecn_release_1`` ended as follows:
 
 ::

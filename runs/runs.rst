@@ -282,12 +282,46 @@ layout-image``).
      - 0
      - 0 judged
      - SIGNOFF OPEN: 64 CRC registers undecided in equiv (tool row)
+   * - ``signoff_5``
+     - ``make signoff`` of ``3a225de``, clean checkout
+     - +23.1
+     - 0
+     - +6.2 (FF), +13.3 (SS)
+     - 0
+     - 0 judged
+     - SIGNOFF PASS rxv; databases equal to ``release_1``'s
+   * - ``ecn_11``
+     - ``make ecn`` in the same checkout
+     - +4.0
+     - 0
+     - +10.0 (FF)
+     - 0
+     - 0 router
+     - final database equal to ``ecn_10``'s bit for bit
+   * - ``ecn_signoff_3``
+     - ``make ecn``'s ``signoff run`` on ``ecn_11``
+     - +13.4
+     - 0
+     - +9.9 (FF), +18.0 (SS)
+     - 0
+     - 0 judged
+     - SIGNOFF OPEN: the tool row only
+   * - ``ecn_release_1``
+     - ``signoff run --release`` on ``ecn_11``
+     - +13.4
+     - 0
+     - +9.9 (FF), +18.0 (SS)
+     - 0
+     - 0 judged
+     - SIGNOFF FAIL: equiv (the tool row), 30 passed
 
 ``ecn_1`` to ``ecn_10`` are the ECO of release 1.1 on the final database of ``final_4``, in a
 development build (12 threads), and ``ecn_signoff_1`` and ``ecn_signoff_2`` are the sign-offs of
 ``ecn_9`` and ``ecn_10``. The slack of ``ecn_9`` and ``ecn_10`` is the ECO's own view after its
 second round, that of ``ecn_4`` its extraction after the first round, and that of ``ecn_7``
-sign-off's. The records are :doc:`ecn_9` and :doc:`ecn_10`.
+sign-off's. The records are :doc:`ecn_9` and :doc:`ecn_10`. ``signoff_5``, ``ecn_11``,
+``ecn_signoff_3`` and ``ecn_release_1`` are the release run of both releases from one clean checkout
+(:doc:`ecn_release`).
 
 ``route_5``, ``eco_8``, ``final_4`` and ``signoff_4`` are one ``make signoff`` from a clean
 clone with an empty build folder (12 threads), started on ``86109ab`` (the lock with the outline
@@ -362,5 +396,5 @@ point), so no ECO database was written; its figures are the stage's own view bef
 one OpenRCX extraction in the flow's own session with both corners loaded,
 not from ``signoff``. ``route_1.png`` is the routed layout.
 
-The records: :doc:`ecn_10`, :doc:`ecn_9`, :doc:`synth_1`, :doc:`place_1`, :doc:`cts_1`, :doc:`cts_skew`,
+The records: :doc:`ecn_release`, :doc:`ecn_10`, :doc:`ecn_9`, :doc:`synth_1`, :doc:`place_1`, :doc:`cts_1`, :doc:`cts_skew`,
 :doc:`cts_scan_order`, :doc:`route_2`, :doc:`signoff_1`, :doc:`signoff_2`, :doc:`signoff_3`.
