@@ -24,3 +24,5 @@ include scripts/area_power.mk
 include signoff/signoff.mk
 include flow/handoff.mk
 include flow/ecn.mk
+include flow/compact.mk
+include scripts/release_guard.mk

@@ -17,14 +17,23 @@ proc pass {message} {
     puts "ok   $message"
   }
 }
+# A setting of the flow: from the configuration in RXV_FLOW_CONFIG when it sets the name (a derivative's
+# file, which includes flow/config.mk), else from flow/config.mk.
 proc flow_setting {name} {
-  set channel [open flow/config.mk r]
-  set text [read $channel]
-  close $channel
-  if {![regexp -line "^export $name\\s*=\\s*(.*)$" $text -> value]} {
-    error "flow/config.mk does not set $name"
+  set files {}
+  if {[info exists ::env(RXV_FLOW_CONFIG)] && $::env(RXV_FLOW_CONFIG) ne ""} {
+    lappend files $::env(RXV_FLOW_CONFIG)
   }
-  return [string trim $value]
+  lappend files flow/config.mk
+  foreach file $files {
+    set channel [open $file r]
+    set text [read $channel]
+    close $channel
+    if {[regexp -line "^export $name\\s*=\\s*(.*)$" $text -> value]} {
+      return [string trim $value]
+    }
+  }
+  error "[join $files { and }] do not set $name"
 }
 
 # UTILIZATION AND OUTLINE, AT THE FLOORPLAN
@@ -212,7 +221,8 @@ foreach {group name} $table_pins {
   if {!$on} {
     fail "$name is not on the $edge edge"
   }
-  if {$layer ne $layer_name} {
+  # a span may give several layers, separated by commas
+  if {$layer ni [split $layer_name ,]} {
     fail "$name is on $layer, the table has $layer_name"
   }
   if {[dict exists $along_of $group] && $along <= [lindex [dict get $along_of $group] end]} {

@@ -1,0 +1,54 @@
+# GEOMETRY OF THE COMPACT DERIVATIVE
+# Lengths are in um. The procedures of release 1.0's plan (flow/hooks/plan.tcl) stand: two bank pairs
+# of static-context macros in a row, each pair facing across a 12 um channel, and the hot-state pairs
+# centred under the static channels.
+#
+# South to north: a strip for the pt_in port buffers, the hot-state row, the fence of pass-through
+# stage 1, the stream band, the fence of stage 2, the static-context row and a strip for the pt_out port
+# buffers. Each stage fence runs across the core outside the macro channels, where the pt pins are,
+# and holds its 576 flops and the reset gates in front of them (about 260 um2 of cells in 18 rows, about
+# 65% full). The bus then crosses the die in three wires of about 45 um (pin to stage 1, stage to stage,
+# stage 2 to pin), each driven by a port buffer or a flop without repeaters, and pt_in keeps some wire
+# to hold against.
+source $::env(RXV_HOOKS)/plan.tcl
+
+set ::compact_row 0.27          ;# row height
+set ::compact_port_rows 6       ;# strip at the north and south edges for the pt port buffers
+set ::compact_stage_rows 18     ;# fence of a pass-through stage
+set ::compact_gap_rows 4        ;# between a macro row and its neighbours (the halo is 1 um)
+
+# Lower edges of the macro rows, and the stage fences as {y0 y1}.
+proc compact_rows {core static_height hot_height} {
+  lassign $core x0 y0 x1 y1
+  set port [expr {$::compact_port_rows * $::compact_row}]
+  set gap [expr {$::compact_gap_rows * $::compact_row}]
+  set band [expr {$::compact_stage_rows * $::compact_row}]
+  set hot_y [expr {$y0 + $port + $gap}]
+  set static_y [expr {$y1 - $port - $gap - $static_height}]
+  # fences on the row grid
+  set south [expr {$y0 + ceil(($hot_y + $hot_height + $gap - $y0) / $::compact_row - 1e-6) * $::compact_row}]
+  set north [expr {$y0 + floor(($static_y - $gap - $y0) / $::compact_row + 1e-6) * $::compact_row}]
+  return [dict create hot_y $hot_y static_y $static_y \
+    south [list $south [expr {$south + $band}]] north [list [expr {$north - $band}] $north]]
+}
+
+# {name {master orientation x y} ...}; the lower-left corner of each macro, as placed.
+proc plan_macros {core static_size hot_size} {
+  lassign $static_size static_width static_height
+  lassign $hot_size hot_width hot_height
+  set rows [compact_rows $core $static_height $hot_height]
+  set half [expr {$::plan_channel / 2.0}]
+  set static_y [dict get $rows static_y]
+  set hot_y [dict get $rows hot_y]
+
+  set result {}
+  foreach bank {0 1} center [plan_channel_centers $core] {
+    lappend result u_static_b${bank}_lo [list fakeram_256x64 MY [expr {$center - $half - $static_width}] $static_y]
+    lappend result u_static_b${bank}_hi [list fakeram_256x64 R0 [expr {$center + $half}] $static_y]
+    set low [expr {2 * $bank}]
+    set high [expr {2 * $bank + 1}]
+    lappend result u_hot_b$low [list fakeregfile_128x64 MY [expr {$center - $half - $hot_width}] $hot_y]
+    lappend result u_hot_b$high [list fakeregfile_128x64 R0 [expr {$center + $half}] $hot_y]
+  }
+  return $result
+}
