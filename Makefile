@@ -14,6 +14,10 @@ help:
 	@echo "make synth place  flow through global placement"
 	@echo "make ci           what CI runs"
 	@echo "make signoff      every level to GDS, then signoff and the project's checks"
+	@echo "make ecn          release 1.1, the ECN change as an ECO on release 1.0"
+	@echo "make compact COMPACT_RUN=NAME"
+	@echo "                  release 1.2, the compact derivative, from synthesis to its sign-off"
+	@echo "make release-guard  the files that releases 1.0 and 1.1 build from, against 3a225de"
 
 include model/model.mk
 include tb/bench.mk
@@ -26,3 +30,4 @@ include flow/handoff.mk
 include flow/ecn.mk
 include flow/compact.mk
 include scripts/release_guard.mk
+include scripts/spares.mk

@@ -48,3 +48,73 @@ compact-ci: compact-check compact-early
 compact-power-sources: compact-floorplan
 	RXV_ODB=$(COMPACT_RESULTS)/2_floorplan.odb RXV_POWER_TOML=signoff/rxv_compact.power.toml \
 	  $(RXV_OPENROAD) flow/scripts/bump_sources.tcl
+
+# CHECKS OF THE FINAL DATABASE
+# The project's own checks, on the derivative's final database and the patched RTL, in a folder of their own.
+COMPACT_CHECKS := build/checks-compact
+COMPACT_FLOW_RESULTS := $(COMPACT_WORK)/results/asap7/rxv
+
+.PHONY: compact-checks
+compact-checks: ecn-src
+	@failed=0; \
+	$(MAKE) --no-print-directory check-slvt SLVT_DB=$(COMPACT_FINAL) CHECKS_BUILD=$(COMPACT_CHECKS) || failed=1; \
+	$(MAKE) --no-print-directory check-scan-shift SCAN_DB=$(COMPACT_FINAL) CHECKS_BUILD=$(COMPACT_CHECKS) || failed=1; \
+	XCHECK_ROOT=$(ECN_SRC) $(MAKE) --no-print-directory check-x-after-reset CHECKS_BUILD=$(COMPACT_CHECKS) || failed=1; \
+	$(MAKE) --no-print-directory check-shift-hold SHIFT_DB=$(COMPACT_ECO_RESULTS)/5_route.odb CHECKS_BUILD=$(COMPACT_CHECKS) || failed=1; \
+	$(MAKE) --no-print-directory check-spares SPARES_DB=$(COMPACT_FINAL) SPARES_CHAINS=$(COMPACT_RESULTS)/scan_chains.txt \
+	  SPARES_OUT=$(COMPACT_CHECKS)/spares || failed=1; \
+	exit $$failed
+
+# SIGN-OFF
+.PHONY: compact-signoff-function compact-signoff-full compact-signoff-record compact-signoff-release
+compact-signoff-function: ecn-src
+	signoff run signoff/rxv_compact.toml -j $(SIGNOFF_CORES) --only lock,design --out build/signoff/rxv_compact.function
+
+compact-signoff-full: ecn-src
+	signoff run signoff/rxv_compact.toml -j $(SIGNOFF_CORES) --out build/signoff/rxv_compact
+
+compact-signoff-record: ecn-src
+	signoff run signoff/rxv_compact.toml -j $(SIGNOFF_CORES) --record --out build/signoff/rxv_compact
+
+compact-signoff-release: ecn-src
+	signoff run signoff/rxv_compact.toml -j $(SIGNOFF_CORES) --release --out build/signoff/rxv_compact.release
+
+# HAND-OFF VIEWS
+# The MANIFEST names the run: make compact COMPACT_RUN=NAME.
+COMPACT_RUN ?=
+
+.PHONY: compact-handoff
+compact-handoff:
+	@[ -n "$(COMPACT_RUN)" ] || { echo "FAIL compact-handoff no run named (make compact COMPACT_RUN=NAME)"; exit 1; }
+	$(MAKE) --no-print-directory handoff HANDOFF_OUT=build/handoff-compact HANDOFF_ODB=$(COMPACT_FINAL) \
+	  HANDOFF_CHAINS=$(COMPACT_RESULTS)/scan_chains.txt HANDOFF_MACROS=$(COMPACT_WORK)/tech/macros.mk \
+	  HANDOFF_PINS=flow/compact/pins.txt HANDOFF_RUN=$(COMPACT_RUN)
+
+# REPORTS
+# Hold buffers by cause and stage, clock tree, power by group and hold at the ports, on the final database.
+COMPACT_REPORT_VARS = CHECKS_BUILD=$(COMPACT_CHECKS) FLOW_RESULTS=$(COMPACT_FLOW_RESULTS) \
+  POWER_SIGNOFF=build/signoff/rxv_compact POWER_CONFIG=signoff/rxv_compact.toml \
+  CLOCK_SIGNOFF_PARASITICS=build/signoff/rxv_compact/parasitics CLOCK_MACRO_LIST=$(COMPACT_WORK)/tech/macros.mk
+
+.PHONY: compact-reports
+compact-reports:
+	@failed=0; \
+	for report in report-clock-tree report-hold-buffers report-power-groups report-port-hold; do \
+	  $(MAKE) --no-print-directory $$report $(COMPACT_REPORT_VARS) || failed=1; \
+	done; \
+	exit $$failed
+
+# WHOLE DERIVATIVE
+# The flow to GDS, then the floorplan check, the project's checks, the whole sign-off, the hand-off views
+# and the reports. The steps after the flow go on past a failure, so that every miss is known.
+COMPACT_STEPS := compact-final-timing compact-check compact-checks compact-signoff-full compact-handoff compact-reports
+
+.PHONY: compact
+compact: compact-finish
+	@passed=0; failed=0; \
+	for step in $(COMPACT_STEPS); do \
+	  echo "=== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "=== $$step FAILED"; fi; \
+	done; \
+	echo "compact: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]

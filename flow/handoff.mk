@@ -4,6 +4,7 @@ HANDOFF_ODB ?= build/flow/results/asap7/rxv/eco/6_final.odb
 HANDOFF_GDS ?= $(dir $(HANDOFF_ODB))6_final.gds
 HANDOFF_MACROS ?= build/flow/tech/macros.mk
 HANDOFF_THREADS ?= 4
+HANDOFF_PINS ?= flow/pins/rxv_pins.txt
 
 # Only extracted parasitics are handed off. Placement estimates serve trials on an unrouted database.
 HANDOFF_PARASITICS ?= extracted
@@ -36,7 +37,7 @@ handoff-lib: $(HANDOFF_OUT)/rxv_top_ss.lib $(HANDOFF_OUT)/rxv_top_ff.lib
 handoff-sdc: $(HANDOFF_OUT)/rxv_top_func.sdc $(HANDOFF_OUT)/rxv_top_shift.sdc
 
 handoff-check: $(HANDOFF_FILES) | handoff-source
-	CHECK_DIR=$(HANDOFF_OUT) CHECK_ODB=$(HANDOFF_ODB) CHECK_PINS=flow/pins/rxv_pins.txt \
+	CHECK_DIR=$(HANDOFF_OUT) CHECK_ODB=$(HANDOFF_ODB) CHECK_PINS=$(HANDOFF_PINS) \
 	  openroad -exit -no_init -no_splash -threads $(HANDOFF_THREADS) flow/scripts/check_views.tcl
 
 handoff-source:
@@ -75,7 +76,7 @@ $(HANDOFF_OUT)/rxv_top_shift.sdc: $(HANDOFF_OUT)/rxv_top.spef constraints/rxv_sh
 	@$(call handoff_session,sdc_shift,HANDOFF_VIEW=sdc HANDOFF_MODE=shift HANDOFF_SDC=constraints/rxv_shift.sdc SCAN_CASE=1,$@)
 
 # PIN ORDER
-$(HANDOFF_OUT)/rxv_top_pins.txt: flow/pins/rxv_pins.txt
+$(HANDOFF_OUT)/rxv_top_pins.txt: $(HANDOFF_PINS)
 	mkdir -p $(HANDOFF_OUT)
 	cp $< $@
 
@@ -106,7 +107,7 @@ handoff_source.rxv_top_ff.lib = $(HANDOFF_ODB) and rxv_top.spef, func mode witho
 handoff_source.rxv_top_func.sdc = $(HANDOFF_ODB) and rxv_top.spef, func mode, reference pins chosen at SS
 handoff_source.rxv_top_shift.sdc = $(HANDOFF_ODB) and rxv_top.spef, shift mode with scan_en and scan_mode at 1, \
   reference pins chosen at SS
-handoff_source.rxv_top_pins.txt = flow/pins/rxv_pins.txt
+handoff_source.rxv_top_pins.txt = $(HANDOFF_PINS)
 handoff_source.rxv_top_scan_chains.txt = $(HANDOFF_CHAINS), chain, clock, position from scan_in, flop
 
 .PHONY: handoff-revision

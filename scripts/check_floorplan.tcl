@@ -91,12 +91,27 @@ set die [$block getDieArea]
 
 section
 # MACROS: orientation, pairs facing across their channels, keep-outs
-set expected {
-  u_static_b0_lo {fakeram_256x64 MY} u_static_b0_hi {fakeram_256x64 R0}
-  u_static_b1_lo {fakeram_256x64 MY} u_static_b1_hi {fakeram_256x64 R0}
-  u_hot_b0 {fakeregfile_128x64 MY} u_hot_b1 {fakeregfile_128x64 R0}
-  u_hot_b2 {fakeregfile_128x64 MY} u_hot_b3 {fakeregfile_128x64 R0}
+# The static pairs face by bank (release 1.0), or by half when RXV_STATIC_PAIRING is "half": the two
+# banks' halves that one capture register selects between then share a channel.
+if {[catch {flow_setting RXV_STATIC_PAIRING} pairing]} {
+  set pairing bank
 }
+if {$pairing eq "half"} {
+  set expected {
+    u_static_b0_lo {fakeram_256x64 MY} u_static_b1_lo {fakeram_256x64 R0}
+    u_static_b0_hi {fakeram_256x64 MY} u_static_b1_hi {fakeram_256x64 R0}
+  }
+  set pairs {u_static_b0_lo u_static_b1_lo u_static_b0_hi u_static_b1_hi}
+} else {
+  set expected {
+    u_static_b0_lo {fakeram_256x64 MY} u_static_b0_hi {fakeram_256x64 R0}
+    u_static_b1_lo {fakeram_256x64 MY} u_static_b1_hi {fakeram_256x64 R0}
+  }
+  set pairs {u_static_b0_lo u_static_b0_hi u_static_b1_lo u_static_b1_hi}
+}
+lappend expected u_hot_b0 {fakeregfile_128x64 MY} u_hot_b1 {fakeregfile_128x64 R0} \
+  u_hot_b2 {fakeregfile_128x64 MY} u_hot_b3 {fakeregfile_128x64 R0}
+lappend pairs u_hot_b0 u_hot_b1 u_hot_b2 u_hot_b3
 set macro_of [dict create]
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
@@ -127,7 +142,7 @@ foreach inst [$block getInsts] {
 if {[dict size $macro_of] != 8} {
   fail "[dict size $macro_of] of the 8 planned macros found"
 }
-foreach {low high} {u_static_b0_lo u_static_b0_hi u_static_b1_lo u_static_b1_hi u_hot_b0 u_hot_b1 u_hot_b2 u_hot_b3} {
+foreach {low high} $pairs {
   if {![dict exists $macro_of $low] || ![dict exists $macro_of $high]} continue
   set gap [expr {([[[dict get $macro_of $high] getBBox] xMin] - [[[dict get $macro_of $low] getBBox] xMax]) / double($dbu)}]
   if {$gap < 10.0 || $gap > 14.0} {

@@ -13,7 +13,11 @@ signoff-record:
 	signoff run signoff/rxv.toml -j $(SIGNOFF_CORES) --record --out build/signoff/rxv
 
 # CI
-CI_STEPS := signoff-function ecn-signoff-function bench-macros flow-withdrawn-selftest flow-ci check-x-after-reset checks-selftest handoff-selftest
+# The compact derivative's flow through global placement stands in for release 1.0's, to keep CI near
+# 20 minutes, and the release guard holds the files that releases 1.0 and 1.1 build from.
+CI_STEPS := signoff-function ecn-signoff-function compact-signoff-function bench-macros flow-withdrawn-selftest \
+  compact-ci release-guard release-guard-selftest check-x-after-reset checks-selftest check-spares-selftest \
+  handoff-selftest
 
 .PHONY: ci
 ci:

@@ -18,6 +18,8 @@ export FOOTPRINT_TCL     = $(RXV_COMPACT)/pins.tcl
 export RXV_PIN_TABLE     = $(RXV_COMPACT)/pins.txt
 export MACRO_PLACEMENT_TCL = $(RXV_COMPACT)/macros.tcl
 export TAPCELL_TCL        = $(RXV_COMPACT)/tapcell.tcl
+# the static pairs face by half, as the capture register selects (plan.tcl)
+export RXV_STATIC_PAIRING = half
 
 # PLACEMENT
 export PLACE_DENSITY         = 0.70

@@ -1,20 +1,20 @@
 # GEOMETRY OF THE COMPACT DERIVATIVE
 # Lengths are in um. The procedures of release 1.0's plan (flow/hooks/plan.tcl) stand: two bank pairs
 # of static-context macros in a row, each pair facing across a 12 um channel, and the hot-state pairs
-# centred under the static channels.
+# centred under the static channels. The static pairs face by half rather than by bank (plan_macros).
 #
 # South to north: a strip for the pt_in port buffers, the hot-state row, the fence of pass-through
 # stage 1, the stream band, the fence of stage 2, the static-context row and a strip for the pt_out port
-# buffers. Each stage fence runs across the core outside the macro channels, where the pt pins are,
-# and holds its 576 flops and the reset gates in front of them (about 260 um2 of cells in 18 rows, about
-# 65% full). The bus then crosses the die in three wires of about 45 um (pin to stage 1, stage to stage,
+# buffers. Each stage fence spans the pt pins (0.20 to 0.99 of the width) outside the macro channels,
+# and holds its 576 flops and the reset gates in front of them (about 260 um2 of cells in 22 rows, about
+# 70% full). The bus then crosses the die in three wires of about 45 um (pin to stage 1, stage to stage,
 # stage 2 to pin), each driven by a port buffer or a flop without repeaters, and pt_in keeps some wire
 # to hold against.
 source $::env(RXV_HOOKS)/plan.tcl
 
 set ::compact_row 0.27          ;# row height
 set ::compact_port_rows 6       ;# strip at the north and south edges for the pt port buffers
-set ::compact_stage_rows 18     ;# fence of a pass-through stage
+set ::compact_stage_rows 22     ;# fence of a pass-through stage
 set ::compact_gap_rows 4        ;# between a macro row and its neighbours (the halo is 1 um)
 
 # Lower edges of the macro rows, and the stage fences as {y0 y1}.
@@ -41,10 +41,15 @@ proc plan_macros {core static_size hot_size} {
   set static_y [dict get $rows static_y]
   set hot_y [dict get $rows hot_y]
 
+  # The S3 capture register takes bits 63:0 from u_static_b0_lo or u_static_b1_lo by the bank, and
+  # bits 127:64 from the two high halves, which also share their write data. Each channel therefore
+  # holds one half: the low halves face across the west channel and the high halves the east one.
   set result {}
+  foreach part {lo hi} center [plan_channel_centers $core] {
+    lappend result u_static_b0_$part [list fakeram_256x64 MY [expr {$center - $half - $static_width}] $static_y]
+    lappend result u_static_b1_$part [list fakeram_256x64 R0 [expr {$center + $half}] $static_y]
+  }
   foreach bank {0 1} center [plan_channel_centers $core] {
-    lappend result u_static_b${bank}_lo [list fakeram_256x64 MY [expr {$center - $half - $static_width}] $static_y]
-    lappend result u_static_b${bank}_hi [list fakeram_256x64 R0 [expr {$center + $half}] $static_y]
     set low [expr {2 * $bank}]
     set high [expr {2 * $bank + 1}]
     lappend result u_hot_b$low [list fakeregfile_128x64 MY [expr {$center - $half - $hot_width}] $hot_y]

@@ -94,9 +94,9 @@ foreach entry $chains {
     }
     set inst [[lindex $loads 0] getInst]
     dict set fed_from [$inst getName] $net
-    if {$inst eq $sink} {
-      if {[dict get $scan_out_buffers [$inst getName]] != $chain} {
-        utl::error FLW 989 "scan chain $chain ends at the buffer of another scan_out"
+    if {[dict exists $scan_out_buffers [$inst getName]]} {
+      if {$inst ne $sink} {
+        utl::error FLW 989 "scan chain $chain ends at scan_out\[[dict get $scan_out_buffers [$inst getName]]\]"
       }
       break
     }
@@ -137,8 +137,8 @@ foreach pin [get_pins -hierarchical */CLK] {
 # CLOCK TREE WALK
 # Leaves {net flops arrival} below a net, through clock buffers, inverters and clock gates, for the
 # flops named in arrival. Branches are taken latest arrival first, so that a hop from one leaf to the
-# next gains hold time from their skew instead of losing it (62 hops under 10 ps at FF on release
-# 1.0's tree, against 174 earliest first and 193 in netlist order).
+# next gains hold time from their skew instead of losing it. On the derivative's first tree that left
+# 57 hops under 10 ps at FF, against 69 earliest first and 90 in netlist order.
 proc tree_leaves {net arrival visited_var} {
   upvar 1 $visited_var visited
   if {[dict exists $visited [$net getId]]} { return {} }
@@ -412,8 +412,8 @@ foreach net [$block getNets] {
 
 # PORT HOPS
 # The chain ends have moved, and the long wires between them and the port buffers lost the repeaters
-# that repair_design put on them at placement (27 slew violations on release 1.0's tree, some on QN nets
-# with functional loads). They are repaired here, ahead of timing repair.
+# that repair_design put on them at placement (28 slew violations on the derivative's first tree, some
+# on QN nets with functional loads). They are repaired here, ahead of timing repair.
 estimate_parasitics -placement
 repair_design_helper
 

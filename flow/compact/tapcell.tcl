@@ -8,15 +8,33 @@ source $::env(RXV_HOOKS)/tapcell.tcl
 # channels. A fence is exclusive: it holds its stage's flops, the gate that alone drives each flop's D
 # (the synchronous reset) and the taps in its rows, and no other cell.
 
-# x ranges of the core outside the channels, snapped to the site grid
-proc free_spans {x0 x1 channels} {
-  set spans {}
-  set start $x0
+# x on the site grid of the core, rounded down or up
+proc snap_site {x origin direction} {
+  set sites [expr {($x - $origin) / 0.054}]
+  set sites [expr {$direction eq "down" ? floor($sites + 1e-6) : ceil($sites - 1e-6)}]
+  return [expr {$origin + $sites * 0.054}]
+}
+
+# x ranges from x0 to x1 outside the channels
+proc free_spans {x0 x1 channels origin} {
+  set ranges [list [list $x0 $x1]]
   foreach {low high} $channels {
-    lappend spans $start [expr {$x0 + floor(($low - $x0) / 0.054) * 0.054}]
-    set start [expr {$x0 + ceil(($high - $x0) / 0.054) * 0.054}]
+    set next {}
+    foreach range $ranges {
+      lassign $range a b
+      if {$high <= $a || $low >= $b} {
+        lappend next $range
+        continue
+      }
+      if {$low > $a} { lappend next [list $a $low] }
+      if {$high < $b} { lappend next [list $high $b] }
+    }
+    set ranges $next
   }
-  lappend spans $start $x1
+  set spans {}
+  foreach range $ranges {
+    lappend spans [snap_site [lindex $range 0] $origin up] [snap_site [lindex $range 1] $origin down]
+  }
   return $spans
 }
 
@@ -45,7 +63,22 @@ lassign $core x0 y0 x1 y1
 lassign [plan_master_size fakeram_256x64] static_width static_height
 lassign [plan_master_size fakeregfile_128x64] hot_width hot_height
 set rows [compact_rows $core $static_height $hot_height]
-set spans [free_spans $x0 $x1 [plan_channel_spans $core]]
+# the span of the pt_in pins along the south edge, from the pin table
+set channel [open $::env(RXV_PIN_TABLE) r]
+set span_from ""
+foreach line [split [read $channel] \n] {
+  if {[lindex $line 0] eq "span" && [lindex $line 1] eq "pt_in"} {
+    lassign [lrange $line 3 4] span_from span_to
+  }
+}
+close $channel
+if {$span_from eq ""} {
+  utl::error FLW 905 "the pin table has no span for pt_in"
+}
+lassign [plan_die $block] die_x0 die_y0 die_x1 die_y1
+set pins_x0 [expr {max($x0, $die_x0 + $span_from * ($die_x1 - $die_x0))}]
+set pins_x1 [expr {min($x1, $die_x0 + $span_to * ($die_x1 - $die_x0))}]
+set spans [free_spans $pins_x0 $pins_x1 [plan_channel_spans $core] $x0]
 # synthesis names stage 2's flops after the output they drive
 foreach {stage side prefix} {1 south u_pt_pipe.stage1_q 2 north u_pt_pipe.pt_out} {
   lassign [dict get $rows $side] band_y0 band_y1
