@@ -169,6 +169,81 @@ Second review
      - Bench run ``test=checker``, a 2^31-byte READ at MTU 256 followed by the
        next request.
 
+Compact derivative
+------------------
+
+The plan of the compact derivative (release 1.2, :doc:`specification`,
+section Release 1.2) was read against the same kinds of failure before its
+layout. Each finding changed the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 28 22
+
+   * - Ref
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - With bumps at a 40 um pitch from x = 6.16 um, a die about 119 um wide
+       holds 12 VDD bumps in place of 16 for the same 92 mW. The drop of
+       2.20% rises to about 2.9% of the 3% limit, and the strip east of
+       x = 86 um is fed from one side.
+     - serious
+     - An IR trial is part of fixing the outline. The bump offset is stated
+       (release 1.0's rule, the VDD grid from the westmost M9 VDD strap), and
+       the M8 and M9 straps stay 10 um apart for each rail.
+     - The IR trial ``compact_ir_1`` (2.58% VDD, 2.80% VSS,
+       ``runs/compact_trials.rst``), and sign-off's IR check on the
+       derivative.
+   * - C2
+     - Clocking S0 of the stream pipeline early for ``rx_*`` takes the same
+       margin from the S0 to S1 hops, which hold release 1.1's worst FF hold.
+       Placing pass-through stage 1 by its south pins removes the wire that
+       kept ``pt_in`` nearly unbuffered.
+     - serious
+     - A hold budget by cause is written at the first placement trial. Clock
+       arrivals are planned for whole register groups (the macros, stage 2
+       of the pass-through) within sign-off's port skew bars, and the stage
+       fences sit at the stream band, not at the pins. A remedy that moves
+       buffers is dropped (the stream pipeline taken earlier as a whole, run
+       ``e2``).
+     - Hold buffers by cause beside release 1.0's (``make compact-reports``),
+       and hold at FF with the 10 ps margin on every endpoint.
+   * - C3
+     - A scan spare with every input tied is off the chains, which the
+       project's floorplan and scan check rejects. A non-scan spare gives a
+       metal-only ECO a register that no chain reaches.
+     - serious
+     - One scan flop a cluster on ``clk_core``'s root, D tied, added before
+       the chains are stitched, so that it is chained within the 400-flop
+       limit. Its clock power counts against the power goal.
+     - The scan shift simulation through every chain
+       (``make check-scan-shift`` on the derivative), ``make check-spares``,
+       and the power goal.
+   * - C4
+     - The release run's whole sign-off fails the record check when
+       ``runs/signoff.csv`` has no ``rxv_compact`` rows.
+     - serious
+     - The rows from the last development sign-off are committed before the
+       release run.
+     - The release run's record check.
+   * - C5
+     - The requirements give a starting utilization of 52%, and the project's
+       floorplan check fails more than 2 points from it, while 17,700 um2
+       starts near 62%. A CI of 25 minutes would exceed the requirements' aim
+       of 20.
+     - serious
+     - The 52% belongs to release 1.0's outline. The floorplan check takes
+       the derivative's own target (62%, ``flow/compact/config.mk``). CI runs
+       the derivative's flow through global placement in place of release
+       1.0's, and a guard fails when a file that the builds of 1.0 and 1.1
+       read differs from ``3a225de``.
+     - CI's floorplan check on the derivative (``make compact-check``), and
+       ``make release-guard-selftest``, which sees the guard fail on a
+       changed file.
+
 Model findings
 --------------
 

@@ -497,6 +497,65 @@ commit it was built from, and says whether the tree was clean.
    "Equivalence with the synthesis", "passed", "no register differs; 64 CRC registers undecided by sign-off and proved by BDDs (open, tool row)"
    "Comparison with the RTL", "passed", "passed"
 
+Release 1.2, compact derivative
+-------------------------------
+
+Release 1.2 (``rxv_compact``) has release 1.1's function and ports on a
+smaller outline, laid out again from synthesis. For the chip, these things
+change against releases 1.0 and 1.1:
+
+* The block is 119.232 x 147.960 um (17,641.6 um2) in place of 129.60 x
+  160.92 um. The core is 114.912 x 143.640 um, at the same 2.16 um margin.
+* Every port keeps its edge and its place in the order along that edge. The
+  coordinates change (table below), so the chip's pin assignment must be
+  taken again from the views of release 1.2.
+* ``pt_in`` and ``pt_out`` alternate between M5 and M7 in place of M5 alone,
+  because the shorter edges hold the same 576 pins on each side.
+  ``pt_in[i]`` and ``pt_out[i]`` still share an x.
+* The supply pins are 12 M9 straps for each rail, 1.6 um wide and 10 um
+  apart (VDD at x 6.16 + 10 *k* um, VSS at x 4.16 + 10 *k* um, *k* from 0 to
+  11, from y 2.151 to 145.809 um). The drop analysis assumes the bumps of
+  release 1.0 on this outline (see Power): 12 VDD and 12 VSS bumps.
+* The block holds 552 spare cells in 46 clusters for metal-only ECOs (see
+  Spare cells below). Their flops are on the scan chains, so the chain order
+  view of release 1.2 lists 46 flops more than release 1.1's.
+
+.. csv-table:: Pin placement of release 1.2 (read from the floorplan database of ``compact_1``)
+   :header: "Group", "Pins", "Edge", "Position (um)", "Layer", "Pitch (nm)"
+   :widths: 14, 8, 9, 37, 12, 20
+
+   rx, 529, west, "y 39.996 to 97.596", M4, "96 or 144"
+   core clock, 2, west, "y 98.748, 99.516", M4, ""
+   ctx, 203, west, "y 100.716 to 143.436", M4, "192 or 240"
+   desc, 98, east, "y 7.548 to 38.316", M4, "288 or 336"
+   tx, 537, east, "y 39.996 to 97.596", M4, "96 or 144"
+   reg, 83, north, "x 1.308 to 17.772", M5, "48 to 528"
+   reg clock, 2, north, "x 19.356, 19.980", M5, ""
+   pt_out, 576, north, "x 38.940 to 117.968, none from 80.3 to 96.4", "M5, M7 in turn", "4 to 1,716 between neighbours"
+   test, 58, south, "x 1.356 to 17.724", M5, "48 to 528"
+   pt clock, 2, south, "x 19.356, 19.980", M5, ""
+   pt_in, 576, south, "x 38.940 to 117.968, none from 80.3 to 96.4", "M5, M7 in turn", "4 to 1,716 between neighbours"
+
+The pins of a span are spread evenly and put on the nearest free track of
+their layer that lies past the previous pin and off the straps of that layer
+(M5 straps every 5.4 um, M7 straps every 10.8 um), so the pitch varies where a
+strap is skipped. The west macro channel takes the first part of the
+pass-through span (``flow/compact/pins.txt``), so those pins start at 38.9 um.
+
+Spare cells
+~~~~~~~~~~~
+
+Each cluster holds 12 cells: a TIELOx1, two INVx2, a BUFx2, two NAND2x1, two
+NOR2x1, an AOI21x1, an OAI21x1, an AO22x1 (the library has no multiplexer, so
+AO22 with a spare inverter on the select takes its place) and an SDFHx1. The
+logic spares' inputs are tied low through the cluster's TIELOx1 net
+``spare_<cluster>_low`` and their outputs are open, and they and the tie cells
+are dont_touch, so that repair leaves them alone. A metal-only ECO must clear
+dont_touch on a spare and its tie net before it rewires them. The spare flop
+has its clock on ``clk_core``'s tree, D on the tie net and scan_en on its scan
+enable, and it is on a scan chain, so a register that an ECO builds from it is
+already scanned. Instance names start with ``spare_``.
+
 Known limits
 ------------
 

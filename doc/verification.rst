@@ -291,6 +291,37 @@ own stand beside them:
   and an AND rewritten as NAND and XNOR equal, and finds the one register of
   ``tests/cases/register_bdd_final_bad.v`` whose XOR was made an XNOR.
 
+Release 1.2
+-----------
+
+The compact derivative has release 1.1's function, so its bench is release
+1.1's (``tb/`` with ``eco/ecn_bench.patch``, both locked) and it runs on the
+same patched sources. What is new is the layout, and the checks follow it:
+
+* CI runs the derivative's flow through global placement, the floorplan and
+  scan check on it (``make compact-check``, with the derivative's own
+  utilization target and pin table), ``signoff run --early`` on its placed
+  database, and lock and design of ``signoff/rxv_compact.toml``. These take
+  the place of release 1.0's flow through global placement, to keep CI near
+  20 minutes.
+* ``make release-guard`` holds releases 1.0 and 1.1 instead: it fails when a
+  file that their builds and checks read (88 files, listed with their SHA-256
+  at ``3a225de`` in ``flow/release_inputs.txt``) differs from ``3a225de``,
+  unless ``flow/release_accepted.txt`` gives the change and its reason. Its
+  self-test (``make release-guard-selftest``, in CI) changes one byte of one
+  copied file and must see exactly that file named, and must fail on a
+  garbled, a missing and an empty manifest.
+* ``make check-spares`` (``scripts/check_spares.tcl``) checks the spare cells
+  of the final database: every logic spare tied low and unconnected at its
+  output, dont_touch kept, each spare flop tied, clocked and on a chain, and
+  every placeable point of the core within 15 um of a cluster. Its self-test
+  (in CI) must find the seven faults planted in
+  ``tests/cases/spares_bad.def``.
+* The scan chains are stitched again after the clock tree
+  (``flow/compact/scan_restitch.tcl``), so the scan shift simulation
+  (``make check-scan-shift``) runs on the derivative's final database, with
+  the spare flops on the chains.
+
 Weaknesses
 ----------
 

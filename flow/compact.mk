@@ -118,3 +118,16 @@ compact: compact-finish
 	done; \
 	echo "compact: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
+
+# PICTURES
+# The final layout in unit colours, and the congestion of the global route that went to detailed routing.
+COMPACT_IMAGE ?= runs/compact_1_units.png
+COMPACT_CONGESTION_IMAGE ?= runs/compact_1_congestion.png
+
+.PHONY: compact-image compact-congestion-image
+compact-image:
+	$(MAKE) --no-print-directory layout-image RXV_IMAGE_ODB=$(COMPACT_FINAL) RXV_IMAGE=$(COMPACT_IMAGE)
+
+compact-congestion-image:
+	RXV_ODB=$(COMPACT_RESULTS)/5_1_grt.odb RXV_IMAGE=$(abspath $(COMPACT_CONGESTION_IMAGE)) QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_splash -threads 4 flow/scripts/congestion_image.tcl

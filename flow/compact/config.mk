@@ -27,7 +27,13 @@ export POST_GLOBAL_PLACE_TCL = $(RXV_COMPACT)/post_gp.tcl
 
 # CLOCK TREE
 # Planned arrivals (clock_plan.tcl, post_cts.tcl): the macros one buffer up the tree from their
-# nearest leaf, and stage 2 of the pass-through one buffer later than the tree built it.
+# nearest leaf. Stage 2 of the pass-through takes no buffer of its own, since the stages sit together
+# and pt_in has its long wire to hold against; compact_1, with stage 1 by the hot row, took one.
 export POST_CTS_TCL          = $(RXV_COMPACT)/post_cts.tcl
 export RXV_MACRO_LEVELS      = 1
-export RXV_PT_STAGE2_BUFFERS = 1
+export RXV_PT_STAGE2_BUFFERS = 0
+
+# POST-ROUTE ECO
+# Every endpoint to 12 ps of hold on the flow's extraction, so that none is under the 10 ps margin on
+# sign-off's. Without it the ECO repairs only misses: compact_1's route left +5.7 ps at FF and no miss.
+export RXV_ECO_HOLD_MARGIN = 12

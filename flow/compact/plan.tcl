@@ -1,15 +1,16 @@
 # GEOMETRY OF THE COMPACT DERIVATIVE
-# Lengths are in um. The procedures of release 1.0's plan (flow/hooks/plan.tcl) stand: two bank pairs
-# of static-context macros in a row, each pair facing across a 12 um channel, and the hot-state pairs
+# Lengths are in um. The procedures of release 1.0's plan (flow/hooks/plan.tcl) stand: two pairs of
+# static-context macros in a row, each pair facing across a 12 um channel, and the hot-state pairs
 # centred under the static channels. The static pairs face by half rather than by bank (plan_macros).
 #
-# South to north: a strip for the pt_in port buffers, the hot-state row, the fence of pass-through
-# stage 1, the stream band, the fence of stage 2, the static-context row and a strip for the pt_out port
-# buffers. Each stage fence spans the pt pins (0.20 to 0.99 of the width) outside the macro channels,
-# and holds its 576 flops and the reset gates in front of them (about 260 um2 of cells in 22 rows, about
-# 70% full). The bus then crosses the die in three wires of about 45 um (pin to stage 1, stage to stage,
-# stage 2 to pin), each driven by a port buffer or a flop without repeaters, and pt_in keeps some wire
-# to hold against.
+# South to north: a strip for the test and pass-through port buffers, the hot-state row, the stream
+# band, the fences of pass-through stages 1 and 2 one above the other, the static-context row and a
+# strip for the pt_out port buffers. The fences span the pt pins (0.20 to 0.99 of the width) outside
+# the macro channels, and each holds its 576 flops and the reset gates in front of them (about 260 um2
+# of cells in 22 rows, about 70% full). The bus crosses the die between the pt_in pins and stage 1,
+# where the fabric's own driver carries it, and the block drives only the short wires from stage 1 to
+# stage 2 and from stage 2 to the pt_out pins. The pt_in wire of about 95 um also gives those inputs
+# their hold time.
 source $::env(RXV_HOOKS)/plan.tcl
 
 set ::compact_row 0.27          ;# row height
@@ -25,11 +26,11 @@ proc compact_rows {core static_height hot_height} {
   set band [expr {$::compact_stage_rows * $::compact_row}]
   set hot_y [expr {$y0 + $port + $gap}]
   set static_y [expr {$y1 - $port - $gap - $static_height}]
-  # fences on the row grid
-  set south [expr {$y0 + ceil(($hot_y + $hot_height + $gap - $y0) / $::compact_row - 1e-6) * $::compact_row}]
-  set north [expr {$y0 + floor(($static_y - $gap - $y0) / $::compact_row + 1e-6) * $::compact_row}]
+  # fences on the row grid, stage 2 next to the static row and stage 1 below it
+  set top [expr {$y0 + floor(($static_y - $gap - $y0) / $::compact_row + 1e-6) * $::compact_row}]
+  set middle [expr {$top - $band}]
   return [dict create hot_y $hot_y static_y $static_y \
-    south [list $south [expr {$south + $band}]] north [list [expr {$north - $band}] $north]]
+    stage1 [list [expr {$middle - $band}] $middle] stage2 [list $middle $top]]
 }
 
 # {name {master orientation x y} ...}; the lower-left corner of each macro, as placed.

@@ -4,8 +4,7 @@ source $::env(RXV_COMPACT)/plan.tcl
 source $::env(RXV_HOOKS)/tapcell.tcl
 
 # PASS-THROUGH STAGE FENCES
-# Stage 1 above the hot-state row and stage 2 below the static row (plan.tcl), outside the macro
-# channels. A fence is exclusive: it holds its stage's flops, the gate that alone drives each flop's D
+# Stage 2 below the static row and stage 1 below stage 2 (plan.tcl), outside the macro channels. A fence is exclusive: it holds its stage's flops, the gate that alone drives each flop's D
 # (the synchronous reset) and the taps in its rows, and no other cell.
 
 # x on the site grid of the core, rounded down or up
@@ -80,8 +79,8 @@ set pins_x0 [expr {max($x0, $die_x0 + $span_from * ($die_x1 - $die_x0))}]
 set pins_x1 [expr {min($x1, $die_x0 + $span_to * ($die_x1 - $die_x0))}]
 set spans [free_spans $pins_x0 $pins_x1 [plan_channel_spans $core] $x0]
 # synthesis names stage 2's flops after the output they drive
-foreach {stage side prefix} {1 south u_pt_pipe.stage1_q 2 north u_pt_pipe.pt_out} {
-  lassign [dict get $rows $side] band_y0 band_y1
+foreach {stage prefix} {1 u_pt_pipe.stage1_q 2 u_pt_pipe.pt_out} {
+  lassign [dict get $rows stage$stage] band_y0 band_y1
   set region [odb::dbRegion_create $block pt_stage$stage]
   $region setRegionType EXCLUSIVE
   foreach {span_x0 span_x1} $spans {

@@ -1,3 +1,4 @@
+source [file join [file dirname [info script]] png_palette.tcl]
 read_db $::env(RXV_ODB)
 set block [ord::get_db_block]
 
@@ -182,47 +183,4 @@ set view {
 }
 gui::show $view false
 
-# PALETTE
-# The GUI writes 24-bit colour, and the blends at cell edges keep a PNG of
-# this picture near 800 kB. We read the picture back as PPM and write it with
-# a 216-colour palette (six levels a channel), which keeps it near 120 kB.
-set channel [open $picture rb]
-set data [read $channel]
-close $channel
-file delete $picture
-if {![regexp {^P6\s+(\d+)\s+(\d+)\s+255\s} $data header width height]} {
-  error "layout image: $picture is not a PPM picture"
-}
-
-for {set value 0} {$value < 256} {incr value} {
-  lappend level [expr {($value * 5 + 127) / 255}]
-}
-set palette {}
-for {set index 0} {$index < 216} {incr index} {
-  lappend palette [expr {$index / 36 * 51}] [expr {$index / 6 % 6 * 51}] [expr {$index % 6 * 51}]
-}
-
-set stride [expr {3 * $width}]
-set start [string length $header]
-set pixels {}
-for {set row 0} {$row < $height} {incr row} {
-  binary scan [string range $data $start [expr {$start + $stride - 1}]] cu* values
-  set line [list 0]
-  foreach {red green blue} $values {
-    lappend line [expr {[lindex $level $red] * 36 + [lindex $level $green] * 6 + [lindex $level $blue]}]
-  }
-  append pixels [binary format cu* $line]
-  incr start $stride
-}
-
-proc png_chunk {type body} {
-  return [binary format I [string length $body]]$type$body[binary format I [zlib crc32 $type$body]]
-}
-
-set channel [open $::env(RXV_IMAGE) wb]
-puts -nonewline $channel [binary format cu8 {137 80 78 71 13 10 26 10}]
-puts -nonewline $channel [png_chunk IHDR [binary format IIccccc $width $height 8 3 0 0 0]]
-puts -nonewline $channel [png_chunk PLTE [binary format cu* $palette]]
-puts -nonewline $channel [png_chunk IDAT [zlib compress $pixels 9]]
-puts -nonewline $channel [png_chunk IEND ""]
-close $channel
+write_palette_png $picture $::env(RXV_IMAGE)

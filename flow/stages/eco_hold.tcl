@@ -25,9 +25,19 @@ puts [format "ECO before: setup %.1f ps, hold %.1f ps, hold TNS %.1f ps" \
   [sta::worst_slack -max] [sta::worst_slack -min] [sta::total_negative_slack -min]]
 
 # NOTHING TO REPAIR
+# RXV_ECO_HOLD_MARGIN, when set, is the ECO's own hold margin in ps, and a worst hold slack under it
+# counts as a miss too, so that the repair below takes every endpoint to that margin.
+set hold_margin $::env(HOLD_SLACK_MARGIN)
+set hold_misses [sta::endpoint_violation_count min]
+if {[info exists ::env(RXV_ECO_HOLD_MARGIN)] && $::env(RXV_ECO_HOLD_MARGIN) ne ""} {
+  set hold_margin $::env(RXV_ECO_HOLD_MARGIN)
+  if {$hold_misses == 0 && [sta::worst_slack -min] < $hold_margin} {
+    set hold_misses 1
+  }
+}
 set misses [dict create \
   setup [sta::endpoint_violation_count max] \
-  hold [sta::endpoint_violation_count min] \
+  hold $hold_misses \
   slew [sta::max_slew_violation_count] \
   capacitance [sta::max_capacitance_violation_count]]
 puts "ECO misses: $misses"
@@ -68,7 +78,7 @@ remove_fillers
 global_route -start_incremental
 repair_design -slew_margin $::env(RXV_ECO_SLEW_MARGIN) -cap_margin $::env(RXV_ECO_SLEW_MARGIN) -verbose
 repair_timing -setup -setup_margin $::env(RXV_ECO_SETUP_MARGIN) -repair_tns 100 -verbose
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+repair_timing -hold -hold_margin $hold_margin -verbose
 
 # LEGALIZATION
 # Routed cells are locked, so that only new cells move.
