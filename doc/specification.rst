@@ -19,10 +19,13 @@ one level, because at this size a partition buys nothing and a flat level
 keeps the bank pairs, the hot-state loop and the pass-through channel in one
 placement.
 
-This is release 1.1. It adds an ECN congestion mark to release 1.0, built as
-an ECO on release 1.0's routed database (section Release 1.1). Sections that
-describe a 1.1 change say so. Every figure in this note that was measured on
-a layout (floorplan, power, clock tree and hold buffers) is release 1.0's.
+This note covers releases 1.0, 1.1 and 1.2. Release 1.1 adds an ECN
+congestion mark to release 1.0, built as an ECO on release 1.0's routed
+database (section Release 1.1). Release 1.2 is a compact derivative with
+release 1.1's function on a smaller outline, laid out again from synthesis
+(section Release 1.2). Sections that describe a later release say so. Every
+other figure in this note that was measured on a layout (floorplan, power,
+clock tree and hold buffers) is release 1.0's.
 
 Function
 --------
@@ -675,6 +678,171 @@ with the limits of release 1.0 and a ``[frozen]`` table that holds the ECO to
 release 1.0's placement, pins, pin order and outline. Its equivalence check
 compares the ECO's netlist with the patched RTL. The figures of release 1.1
 are given in ``runs/`` and the README, not here.
+
+Release 1.2
+-----------
+
+Release 1.2 is the compact derivative ``rxv_compact``: release 1.1's function
+(release 1.0's RTL with ``eco/ecn_rtl.patch``) and release 1.0's limits, laid
+out again from synthesis on a die of at most 17,700 um2, 15% below release
+1.0. Its flow settings are in ``flow/compact/``, whose ``config.mk`` includes
+release 1.0's ``flow/config.mk`` and sets again only what differs, so that
+releases 1.0 and 1.1 build as before. Its sign-off configuration is
+``signoff/rxv_compact.toml`` with the locked ``signoff/rxv_compact.limits.toml``,
+which adds a power goal of 92.25 mW on the workload (release 1.1's figure).
+
+Outline
+~~~~~~~
+
+The core is 114.912 x 143.640 um (H/W 1.25) inside release 1.0's margin of
+2.16 um, so the die is 119.232 x 147.960 um (17,641.6 um2). That is the
+largest core on the site and row grid that keeps the ratio under the limit.
+Synthesis gives 6,312 um2 of cells (flops counted as scan flops) and the
+macros take 3,933 um2, so the core is 62.1% used at the floorplan. The
+requirements' starting utilization of 52% belongs to release 1.0's outline.
+The derivative's target is 62% (``RXV_UTILIZATION`` in
+``flow/compact/config.mk``), and the project's floorplan check holds the
+floorplan within 2 points of it. The outline was fixed after trial 1's
+placement, global route and IR trial (``runs/compact_trials.rst``): its
+global route had no overflow (M3 the fullest at 47%), and the drop stayed
+under 3% on release 1.0's grid and bump map.
+
+Floorplan
+~~~~~~~~~
+
+The plan follows the data flow, south to north:
+
+.. list-table:: Floorplan of release 1.2 (y in um)
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Region
+     - y
+     - Contents
+   * - port strip
+     - 2.16 to 3.78
+     - port buffers of the south edge (6 rows)
+   * - hot-state row
+     - 4.90 to 38.50
+     - four ``fakeregfile_128x64`` in two mirrored pairs, channels under the
+       static channels, the S6 loop at their edge
+   * - stream band
+     - 39.5 to 88.0
+     - the beat pipeline west to east, ICRC and aligner in its west half and
+       the context logic in its east half
+   * - stage 1 fence
+     - 88.02 to 93.96
+     - the 576 flops of pass-through stage 1 and their reset gates
+   * - stage 2 fence
+     - 93.96 to 99.90
+     - the 576 flops of stage 2 and their reset gates
+   * - static-context row
+     - 101.14 to 143.14
+     - four ``fakeram_256x64``, the low halves of both banks facing across
+       the west channel and the high halves across the east channel
+   * - port strip
+     - 144.18 to 145.80
+     - port buffers of the north edge
+
+* The static pairs face by half, not by bank as in release 1.0. The S3
+  capture register takes bits 63:0 from ``u_static_b0_lo`` or
+  ``u_static_b1_lo`` by the bank bit, and bits 127:64 from the two high
+  halves, which also share their write data. With the pairs by bank, trial 2
+  left the channel between the bank 1 halves empty.
+* The stage fences are exclusive regions over the span of the pass-through
+  pins outside the macro channels (x 38.93 to 80.30 and 96.39 to 117.07 um),
+  22 rows each, about 70% full. The bus crosses the die between the
+  ``pt_in`` pins and stage 1, on a wire of about 95 um that the fabric's own
+  driver carries and that gives ``pt_in`` its hold time. The block drives
+  only the short wires from stage 1 to stage 2 and from stage 2 to the
+  ``pt_out`` pins. Stage 1 by the hot-state row (``compact_1``) cost 0.46 mW
+  of switching in its flops for the 50 um wire to stage 2, and stage 1 by its
+  own pins (trial 1) cost 572 repeaters and 897 hold buffers.
+* The pins keep release 1.0's edges and order (``flow/compact/pins.txt``,
+  written by ``flow/compact/make_pin_table.py``). ``rx_*`` and ``tx_*`` face
+  the stream band from 0.27 to 0.66 of the height. The 576 ``pt_in`` and 576
+  ``pt_out`` pins share about 63 um of each short edge outside the channels,
+  0.109 um a pin, so they alternate between M5 and M7 (0.218 um a pin on one
+  layer) and keep off the tracks under their layer's straps.
+
+Clock plan and hold
+~~~~~~~~~~~~~~~~~~~
+
+Port budgets count from the mean clock arrival of the port registers with a
+minimum delay of 0, so a capture register at or after that mean needs hold
+buffers on its whole input bus, and a scan hop between two leaves of the tree
+takes their skew. The derivative removes hold buffers at these causes:
+
+* Each macro's clock buffer is fed one buffer up the tree from its nearest
+  leaf (``RXV_MACRO_LEVELS``), so the macros see the clock about 20 ps
+  before their registers. Every macro pin needs about 50 ps of hold, and the
+  early clock gives it to the inputs and adds to the read time.
+* The chains are stitched again after the tree (``scan_restitch.tcl``), one
+  leaf at a time in the order of a depth-first walk of the tree, latest
+  arrival first, so that a chain changes leaf only where a leaf's flops end.
+* The pass-through stages sit together with ``pt_in``'s long wire in front of
+  stage 1 (see Floorplan).
+* Hold repair at the tree stage may use the library's hold cells HB1 to HB4,
+  which the platform's dont-use pattern ``*xp*`` bars with the weak cells.
+  One gives the delay of two to four BUFx2 in about the same area.
+* The post-route ECO takes every endpoint to 12 ps of hold on the flow's
+  extraction (``RXV_ECO_HOLD_MARGIN``), so that none is under the flow's
+  10 ps margin on sign-off's extraction.
+
+The largest cause left is the stream pipeline's hops from one stage to the
+next. Each stage has a clock gate of its own and the tree builds a subtree
+for each, so neighbouring flops of two stages sit on different subtrees and a
+hop takes their skew (about 1,550 buffers in trial 2, 1,700 in release 1.0).
+Taking the whole pipeline earlier helped ``rx_data`` little and added 810
+buffers at the registers that the stream feeds, so it was not kept.
+
+Spare cells
+~~~~~~~~~~~
+
+``flow/compact/spares.tcl`` adds 552 spare cells (1.1% of the instances) after
+global placement, in 46 clusters: a 6 x 7 grid at a pitch of 19.152 x 20.520
+um, clusters that fall on a macro moved beside it, and four clusters added
+along the north strip, so that every placeable point of the core is within
+14 um of a cluster.
+
+.. list-table:: Spare cells of one cluster
+   :header-rows: 1
+   :widths: 22 8 70
+
+   * - Cell
+     - Count
+     - Reason
+   * - ``INVx2``
+     - 2
+     - inversions, a select's complement, and a buffer from two
+   * - ``NAND2x1``, ``NOR2x1``
+     - 2 each
+     - the usual repairs of decode and enable logic
+   * - ``AOI21x1``, ``OAI21x1``
+     - 1 each
+     - an added term in an and-or path without a second level
+   * - ``AO22x1``
+     - 1
+     - a two-input multiplexer with a spare inverter on the select, since the
+       library has no multiplexer
+   * - ``BUFx2``
+     - 1
+     - a repeater or a hold delay
+   * - ``SDFHx1``
+     - 1
+     - a register, already on a scan chain
+   * - ``TIELOx1``
+     - 1
+     - the tie of the cluster's inputs
+
+The logic spares' inputs are tied low through the cluster's TIELOx1, their
+outputs are open, and they and the tie cells are dont_touch. The spare flop is
+a scan flop on ``clk_core``'s root, D tied low, added before the chains are
+stitched, so that it is on a chain within the 400-flop limit and a register
+that a metal-only ECO builds from it is scanned. Its clock power counts
+against the power goal (about 0.06 mW for the 46 flops at TT). The project's
+scan checks see them like any other flop, and ``make check-spares`` checks
+the set on the final database.
 
 Verification
 ------------

@@ -33,15 +33,20 @@ compact-final-timing:
 # CHECKS THROUGH GLOBAL PLACEMENT
 COMPACT_EARLY_OUT ?= build/signoff/rxv_compact.early
 
+# The floorplan and scan check reads the results as they are; compact-ci builds them first.
 .PHONY: compact-check compact-early compact-ci
-compact-check: compact-place-gp
+compact-check:
 	RXV_RESULTS=$(COMPACT_RESULTS) RXV_PIN_TABLE=flow/compact/pins.txt RXV_FLOW_CONFIG=$(COMPACT_CONFIG) \
 	  openroad -exit -no_init -threads $(COMPACT_THREADS) scripts/check_floorplan.tcl
 
-compact-early: compact-place-gp
+compact-early:
 	signoff run signoff/rxv_compact.toml --early $(COMPACT_RESULTS)/3_3_place_gp.odb --out $(COMPACT_EARLY_OUT)
 
-compact-ci: compact-check compact-early
+compact-ci: compact-place-gp
+	@failed=0; \
+	$(MAKE) --no-print-directory compact-check || failed=1; \
+	$(MAKE) --no-print-directory compact-early || failed=1; \
+	exit $$failed
 
 # POWER FEED POINTS
 .PHONY: compact-power-sources

@@ -214,6 +214,8 @@ while {[gets $channel line] >= 0} {
 }
 close $channel
 
+# Pins are ordered by their centres (twice the centre, in database units), since the pins of a span
+# on several layers differ in width.
 set along_of [dict create]
 set listed [dict create]
 foreach {group name} $table_pins {
@@ -228,10 +230,10 @@ foreach {group name} $table_pins {
   set box [lindex [$bpin getBoxes] 0]
   set layer [[$box getTechLayer] getName]
   switch $edge {
-    west  { set on [expr {[$box xMin] == [$die xMin]}]; set along [$box yMin] }
-    east  { set on [expr {[$box xMax] == [$die xMax]}]; set along [$box yMin] }
-    south { set on [expr {[$box yMin] == [$die yMin]}]; set along [$box xMin] }
-    north { set on [expr {[$box yMax] == [$die yMax]}]; set along [$box xMin] }
+    west  { set on [expr {[$box xMin] == [$die xMin]}]; set along [expr {[$box yMin] + [$box yMax]}] }
+    east  { set on [expr {[$box xMax] == [$die xMax]}]; set along [expr {[$box yMin] + [$box yMax]}] }
+    south { set on [expr {[$box yMin] == [$die yMin]}]; set along [expr {[$box xMin] + [$box xMax]}] }
+    north { set on [expr {[$box yMax] == [$die yMax]}]; set along [expr {[$box xMin] + [$box xMax]}] }
   }
   if {!$on} {
     fail "$name is not on the $edge edge"

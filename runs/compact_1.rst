@@ -1,0 +1,92 @@
+Compact derivative, runs compact_1 and compact_2
+================================================
+
+``compact_1`` and ``compact_2`` are the derivative's whole flow, ``make
+compact``, from synthesis in empty build folders of the development build at
+12 threads (``build/compact`` and ``build/compact2``). ``compact_1`` took the
+scripts of ``2425e94`` and ``compact_2`` those of ``50de596``. Both follow
+the trials (:doc:`compact_trials`): the static pairs face by half, the
+macros are clocked one buffer up the tree, the chains are stitched again
+after the tree, hold repair at the tree stage may use the hold cells HB1 to
+HB4, and the spare cells are in. They differ in where the pass-through
+stages sit.
+
+compact_1
+---------
+
+Stage 1 sat in a fence above the hot-state row and stage 2 below the static
+row, with stage 2 one buffer later on the clk_pt tree.
+
+::
+
+    Fence pt_stage1: 576 flops, 576 gates and 56 taps, y 39.690 to 45.630 um
+    Fence pt_stage2: 576 flops, 576 gates and 56 taps, y 93.960 to 99.900 um
+    Clock plan: stage 2 of clk_pt behind 2 buffers, over 2 branches
+      hops between leaf nets       5289 before,    874 after
+      hops under 10 ps hold, FF     780 before,     21 after
+    [INFO RSZ-0032] Inserted 2935 hold buffers.
+
+The global route had no overflow (M3 the fullest at 49.7%, 466,706 um of
+wire against trial 1's 494,260 um) and added 138 hold buffers. The detailed
+route took 23 minutes to no violation.
+
+The ECO found no miss after the route, with hold at +5.7 ps at FF, and wrote
+the routed database unchanged, since it repaired only misses. The
+derivative's ECO now takes every endpoint to 12 ps of hold on the flow's
+extraction (``RXV_ECO_HOLD_MARGIN`` in ``flow/compact/config.mk``, read by
+``flow/stages/eco_hold.tcl``; unset for release 1.0, which repairs as
+before). Run again, it added 375 hold buffers and routed 892 of 48,673 nets
+again in 16 minutes. The flow's timing of the final database
+(``make compact-final-timing``):
+
+.. list-table:: compact_1, final database, OpenRCX extraction
+   :header-rows: 1
+   :widths: 20 20 20
+
+   * - Mode and corner
+     - Setup
+     - Hold
+   * - func SS
+     - +16.3
+     - +19.6
+   * - shift SS
+     - +813.0
+     - +17.9
+   * - func FF
+     - +156.8
+     - +10.2
+
+Sign-off's power on the routed database before the ECO (``signoff run
+--only power,ir``, own ``--out``, after ``global_connect``) read 92.41 mW,
+0.16 mW over the goal, and the drop 2.46%. By instance against release 1.1
+(``ecn_signoff_2``), the hold cells take 0.72 mW less (3,073 against 6,106
+cells), the clock tree 0.26 mW more and the pass-through flops 0.53 mW more.
+Of that, 0.46 mW is the switching of stage 1's flops, which drive the 50 um
+wire to stage 2. In release 1.0 and 1.1 the placer put both stages together
+mid-die, and the long wire from the ``pt_in`` pins hangs on the fabric's
+driver, which the block's power does not count.
+
+The floorplan check failed on ``pt_in[113]`` and ``pt_out[113]``: an M7 pin
+4 nm east of an M5 pin starts west of it, since M7 pins are wider, and the
+check ordered pins by their west edges. The pin table orders them by their
+centres, and ``scripts/check_floorplan.tcl`` now does too. On release 1.0's
+databases it gives the same verdicts as before.
+
+compact_2
+---------
+
+``compact_2`` puts the two stage fences together below the static row,
+stage 1 under stage 2, and gives stage 2 no buffer of its own on the clk_pt
+tree. The ``pt_in`` wire of about 95 um then runs from the pins to stage 1
+on the fabric's driver, and gives those inputs their hold time.
+
+::
+
+    Fence pt_stage1: 576 flops, 576 gates and 55 taps, y 88.020 to 93.960 um
+    Fence pt_stage2: 576 flops, 576 gates and 56 taps, y 93.960 to 99.900 um
+      hops between leaf nets       5452 before,    869 after
+      hops under 10 ps hold, FF     992 before,     35 after
+    [INFO RSZ-0032] Inserted 2973 hold buffers.
+
+At the tree stage ``pt_in`` took no hold buffer (compact_1: 329), and the
+stream pipeline's hops from stage to stage about 2,050.

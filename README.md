@@ -8,6 +8,8 @@ Layout of run `final_4` after routing and fill, with standard cells coloured by 
 
 Release 1.1 adds the ECN congestion mark: descriptor bit 89 (`ecn_ce`) is set for a packet whose IP ECN field is at Congestion Experienced, and event counter 16 (`ECN_CE`, 0x0140) counts the marked descriptors (`doc/interface.rst`, Release 1.1). It is built as an ECO on release 1.0's final database. The RTL and test change is a patch in `eco/` that make applies to a copy of the sources, so the RTL and scripts of release 1.0 stay as they are and `make signoff` still builds release 1.0. `make ecn` takes release 1.0's final database (building it when it is missing) through the ECO, its sign-off `signoff/rxv_ecn.toml`, the project's checks and the hand-off views. The figures of release 1.1 below come from the ECO run `ecn_10` and its sign-off `ecn_signoff_2` in a development build. The release run from one clean checkout of `3a225de` (`runs/ecn_release.rst`) built release 1.0 with `make signoff` (`SIGNOFF PASS rxv: 30 passed`, databases equal bit for bit to `release_1`'s) and then release 1.1 with `make ecn`, whose final database equals `ecn_10`'s bit for bit. Release 1.1 is not signed off: its sign-off ends `SIGNOFF OPEN`, since sign-off's equivalence check leaves the 64 CRC term registers of the ICRC checker undecided. That is a `tool:` row in `signoff/pending`, and the project's BDD proof `make ecn-check-bdd` stands in for those registers (see Open and known limits). Every other check passes, the comparison with the patched RTL included.
 
+Release 1.2 is the compact derivative `rxv_compact`: release 1.1's function on a die of 119.232 x 147.960 um (17,641.6 um2, 15% below release 1.0), laid out again from synthesis with a floorplan planned from the data flow, hold buffers cut at their causes and 552 spare cells for metal-only ECOs (`doc/specification.rst`, Release 1.2). `make compact COMPACT_RUN=NAME` builds it in `build/compact` from the patched sources: synthesis, floorplan, placement, scan, clock tree, route, post-route ECO, fill and GDS, the project's checks, `signoff run signoff/rxv_compact.toml`, the hand-off views in `build/handoff-compact` and the reports. Its settings are in `flow/compact/`, and `make release-guard` shows that every file that releases 1.0 and 1.1 build from is as at `3a225de` or listed with its reason in `flow/release_accepted.txt`. @@STATUS12@@
+
 Release 1.0 was built by `make signoff` from a clean checkout with an empty build folder at commit `a393798`. Its whole `signoff` run on that GDS, `signoff_4`, ended `SIGNOFF PASS rxv: 30 passed` (frozen, antenna, rebuilt and levels not applicable). `signoff run --release` on the same GDS, `release_1`, ended `SIGNOFF PASS` with nothing open. `signoff/pending` holds no row for release 1.0. The outline is held to the locked goal of 20,856 um2. Both latencies are unchanged: a beat leaves 8 cycles after it enters (9 allowed), and the static context is read in one cycle with the bank select. The figures rest on the macros' typical-only timing views and on the kit's and the requirements' macro power, so they are estimates. `runs/signoff_4.rst` is the record of release 1.0, `runs/eco_7.rst` that of its post-route ECO, and `runs/ecn_9.rst` and `runs/ecn_10.rst` those of release 1.1.
 
 The RTL of release 1.0 is frozen (`doc/specification.rst`, RTL freeze), and release 1.1 changes it only through `eco/`. The design is one flat level, so `signoff`'s timing is already flat timing.
