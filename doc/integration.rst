@@ -8,7 +8,7 @@ once for each port. Its ports and their behaviour are given in :doc:`interface`,
 and its structure and budgets in :doc:`specification`.
 
 The views and figures below are those of release 1.0, built from commit
-``a393798``. The block was routed in ``route_5``, repaired in the ECO run
+``a393798``, unless a section names release 1.1 or 1.2. The block was routed in ``route_5``, repaired in the ECO run
 ``eco_8`` and finished as ``final_4``. Its sign-off run ``signoff_4`` and the
 release run ``release_1`` on the same GDS both ended ``SIGNOFF PASS`` with the
 same figures. Every table names the run that made it. Figures that rest on the
@@ -520,7 +520,7 @@ change against releases 1.0 and 1.1:
   Spare cells below). Their flops are on the scan chains, so the chain order
   view of release 1.2 lists 46 flops more than release 1.1's.
 
-.. csv-table:: Pin placement of release 1.2 (read from the floorplan database of ``compact_1``)
+.. csv-table:: Pin placement of release 1.2 (read from the floorplan databases of ``compact_1`` and ``compact_2``, which agree)
    :header: "Group", "Pins", "Edge", "Position (um)", "Layer", "Pitch (nm)"
    :widths: 14, 8, 9, 37, 12, 20
 
@@ -542,6 +542,20 @@ their layer that lies past the previous pin and off the straps of that layer
 strap is skipped. The west macro channel takes the first part of the
 pass-through span (``flow/compact/pins.txt``), so those pins start at 38.9 um.
 
+Power and bumps
+~~~~~~~~~~~~~~~
+
+The drop analysis of release 1.2 keeps release 1.0's assumption about the
+chip's bumps: 16 um pads at a 40 um pitch for each rail, the VDD grid starting
+on the westmost M9 VDD strap (x = 6.16 um) at y = 10 um, and the VSS grid
+shifted by half a pitch in x and y (``flow/scripts/bump_sources.tcl``,
+``signoff/rxv_compact.power.toml``). On this outline that is 12 VDD and 12 VSS
+bumps, and the strip east of the last VDD column (x = 86.16 um) is fed from
+one side. The drop was 2.43% on VDD (at ``u_hot_b3``) and 1.94% on VSS (by ``u_hot_b2``) at 92.68 mW
+(``compact_signoff_2``, an estimate, since the macros have typical views
+only). A chip that places the block elsewhere on its bump grid must take the
+drop again.
+
 Spare cells
 ~~~~~~~~~~~
 
@@ -562,6 +576,8 @@ Known limits
 .. csv-table:: Known limits
    :header: "Limit", "Figure", "Run"
    :widths: 30, 55, 15
+
+   "Release 1.2 is not signed off and has no release run", "Its development sign-off ends SIGNOFF FAIL on the power goal alone (92.68 mW against 92.25 mW), every other check passing. The pt_in port buffers drive the 95 um bus wire from the pins; the fix that puts them by stage 1 is in the flow but not yet built", ``compact_signoff_2``
 
    "Release 1.1 is not signed off", "Sign-off ends SIGNOFF OPEN on one row: its equivalence check leaves the 64 CRC term registers ``u_icrc_check.s2_term`` undecided, at a fixed bound of SAT conflicts. The project's BDD proof (``make ecn-check-bdd``) shows those 64 equal to the patched synthesis, and every other check passes, the comparison with the patched RTL included. Integrate release 1.1 only if the chip accepts that proof in place of sign-off's for these registers", ``ecn_signoff_2``
    "Macro timing and power rest on typical-only views, so they are estimates", "Macro delays derated by 10%. 55.5 of 92.1 mW are in the macros, 33.5 mW from the kit's models and 22.0 mW added on top by sign-off from the specification", ``release_1``

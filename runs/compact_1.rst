@@ -90,3 +90,136 @@ on the fabric's driver, and gives those inputs their hold time.
 
 At the tree stage ``pt_in`` took no hold buffer (compact_1: 329), and the
 stream pipeline's hops from stage to stage about 2,050.
+
+The global route had no overflow (M3 the fullest at 51.5%, 476,611 um of
+wire), setup at +20.2 ps after its repair, and added 144 hold buffers. The
+detailed route took 24 minutes to no violation. The ECO, with hold at +4.4 ps
+at FF after the route, added 482 cells (479 hold buffers) and routed 1,113 of
+48,867 nets again.
+
+After the finish the build folder was renamed from ``build/compact2`` to
+``build/compact``, where ``signoff/rxv_compact.toml`` reads it, and the checks,
+the sign-off and the hand-off views ran there. The flow's own timing of the
+final database was not run to its end; sign-off's is below.
+
+.. list-table:: Hold buffers by endpoint (``make report-hold-buffers``; release 1.0 from ``final_4``)
+   :header-rows: 1
+   :widths: 34 13 13 13 13 14
+
+   * - Endpoint
+     - Tree stage
+     - Global route
+     - ECO
+     - All
+     - Release 1.0
+   * - Macro inputs
+     - 0
+     - 0
+     - 0
+     - 0
+     - 476
+   * - Paths from input ports
+     - 633
+     - 51
+     - 31
+     - 715
+     - 2,146
+   * - Scan hops between clock nets
+     - 37
+     - 17
+     - 117
+     - 171
+     - 1,719
+   * - Scan hops within one clock net
+     - 0
+     - 0
+     - 16
+     - 16
+     - 0
+   * - Other register inputs
+     - 2,303
+     - 76
+     - 315
+     - 2,694
+     - 1,707
+   * - All
+     - 2,973
+     - 144
+     - 479
+     - 3,596
+     - 6,048
+
+.. image:: compact_2_units.png
+   :width: 480
+   :alt: final layout of compact_2 with standard cells coloured by unit
+
+.. image:: compact_2_congestion.png
+   :width: 400
+   :alt: routing congestion of compact_2's global route
+
+The ports' buffers are ``rx_data`` (512 at the tree stage, one a bit) and
+``ctx_data``. ``pt_in`` took none. The other register inputs are mostly the
+stream pipeline's hops from stage to stage (about 2,050 at the tree stage),
+whose stage clock gates each have a subtree of their own.
+
+Power
+~~~~~
+
+The sign-off of ``compact_2`` (``compact_signoff_2``) read 92.68 mW on the
+workload, more than ``compact_1``'s 92.52 mW and 0.43 mW over the goal of
+92.25 mW. Stage 1's flops took 0.48 mW less switching than in ``compact_1``,
+as planned, but the ``pt_in`` port buffers took 0.49 mW more: global
+placement left them at the south pins this time, so they drive the 95 um
+wire, where in ``compact_1`` it had put them next to stage 1.
+
+.. list-table:: Power in mW at TT on the workload, by group of instances (sign-off's power tables)
+   :header-rows: 1
+   :widths: 34 14 14 14
+
+   * - Group
+     - Release 1.1 (``ecn_signoff_2``)
+     - ``compact_1``
+     - ``compact_2``
+   * - Stage 1 flops
+     - 1.035
+     - 1.493
+     - 1.018
+   * - Stage 2 flops
+     - 0.969
+     - 1.043
+     - 1.098
+   * - Input port buffers
+     - 0.420
+     - 0.462
+     - 0.948
+   * - Output port buffers
+     - 1.378
+     - 1.312
+     - 1.277
+   * - Hold buffers
+     - 1.446
+     - 0.831
+     - 0.870
+   * - Clock tree and clock gates
+     - 10.385
+     - 10.645
+     - 10.651
+   * - Repair buffers of placement
+     - 1.238
+     - 1.326
+     - 1.368
+   * - Spare cells
+     - 0
+     - 0.058
+     - 0.058
+   * - All
+     - 92.25
+     - 92.52
+     - 92.68
+
+``flow/compact/pt_buffers.tcl`` now puts each ``pt_in`` buffer next to the
+stage 1 gate that it drives, after global placement (``post_gp.tcl``). It was
+run by hand on ``compact_2``'s global placement, where it found and moved all
+576 buffers, but no build has taken it through the flow yet. From the table,
+that saves about 0.49 mW and would bring ``compact_2`` to about 92.2 mW, too
+close to the goal to count on. The next build must show it.

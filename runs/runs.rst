@@ -314,6 +314,67 @@ layout-image``).
      - 0
      - 0 judged
      - SIGNOFF FAIL: equiv (the tool row), 30 passed
+   * - ``compact_trial_1``
+     - detailed route (release 1.2 trial, stage fences at the edges)
+     - +29.3
+     - 0
+     - +2.8 (FF), +10.1 (SS)
+     - 0
+     - 0
+     - 62.1% at floorplan; 6,111 hold buffers at the tree stage
+   * - ``compact_ir_1``
+     - ``signoff run --only power,ir`` on ``compact_trial_1``
+     -
+     -
+     -
+     -
+     -
+     - 93.37 mW; drop 2.58% VDD, 2.80% VSS
+   * - ``compact_trial_2``
+     - clock tree (stage fences at the stream band)
+     - +20.5
+     - 0
+     - +9.5 (FF, before the route)
+     - not run
+     - not run
+     - 2,586 hold buffers at the tree stage
+   * - ``compact_1``
+     - final (stage 1 by the hot row)
+     - +16.3
+     - 0
+     - +10.2 (FF), +19.6 (SS)
+     - 0
+     - 0
+     - 3,448 hold buffers, 552 spare cells
+   * - ``compact_signoff_1``
+     - ``signoff run`` on ``compact_1``
+     - +16.3
+     - 0
+     - +10.2 (FF)
+     - 0
+     - 0 judged
+     - SIGNOFF FAIL: goals (92.52 mW), record; 28 passed
+   * - ``compact_2``
+     - final (both stages below the static row)
+     - +25.0
+     - 0
+     - +10.8 (FF), +16.5 (SS)
+     - 0
+     - 0
+     - 3,596 hold buffers, 552 spare cells
+   * - ``compact_signoff_2``
+     - ``signoff run --record`` on ``compact_2``
+     - +25.0
+     - 0
+     - +10.8 (FF), +16.5 (SS)
+     - 0
+     - 0 judged
+     - SIGNOFF FAIL: goals (power 92.68 mW) alone, 28 passed
+
+``compact_trial_1`` to ``compact_signoff_2`` are release 1.2, the compact derivative, in a
+development build (12 threads): the trials in :doc:`compact_trials`, the whole flows and their
+sign-offs in :doc:`compact_1`. The slack of the trials and of ``compact_1`` is the flow's own on
+OpenRCX extraction, that of the sign-off rows sign-off's.
 
 ``ecn_1`` to ``ecn_10`` are the ECO of release 1.1 on the final database of ``final_4``, in a
 development build (12 threads), and ``ecn_signoff_1`` and ``ecn_signoff_2`` are the sign-offs of
@@ -396,5 +457,5 @@ point), so no ECO database was written; its figures are the stage's own view bef
 one OpenRCX extraction in the flow's own session with both corners loaded,
 not from ``signoff``. ``route_1.png`` is the routed layout.
 
-The records: :doc:`ecn_release`, :doc:`ecn_10`, :doc:`ecn_9`, :doc:`synth_1`, :doc:`place_1`, :doc:`cts_1`, :doc:`cts_skew`,
+The records: :doc:`compact_trials`, :doc:`compact_1`, :doc:`ecn_release`, :doc:`ecn_10`, :doc:`ecn_9`, :doc:`synth_1`, :doc:`place_1`, :doc:`cts_1`, :doc:`cts_skew`,
 :doc:`cts_scan_order`, :doc:`route_2`, :doc:`signoff_1`, :doc:`signoff_2`, :doc:`signoff_3`.
