@@ -223,3 +223,16 @@ run by hand on ``compact_2``'s global placement, where it found and moved all
 576 buffers, but no build has taken it through the flow yet. From the table,
 that saves about 0.49 mW and would bring ``compact_2`` to about 92.2 mW, too
 close to the goal to count on. The next build must show it.
+
+Hand-off and reports
+~~~~~~~~~~~~~~~~~~~~
+
+``make compact-handoff COMPACT_RUN=compact_2`` wrote the 12 views into
+``build/handoff-compact``, and their check passed (die 119.232 by 147.960 um,
+2,668 ports). The MANIFEST names the run ``compact_2`` and the commit of the
+checkout at that time, ``146f5bb``, whose flow files equal ``50de596``'s but
+for ``pt_buffers.tcl``, which the build did not run. ``make compact-reports``
+passed. Its hold at the ports from sign-off's timing tables found no endpoint
+under 10 ps in any mode or corner: at FF in func the worst of 20,708
+endpoints is +10.8 ps (``u_stream_delay.g_stage[3].data_reg[230]``), inputs
++11.6 ps, outputs +35.0 ps in shift.

@@ -18,13 +18,15 @@ signoff-record:
 CI_STEPS := signoff-function ecn-signoff-function compact-signoff-function bench-macros flow-withdrawn-selftest \
   compact-ci release-guard release-guard-selftest check-x-after-reset checks-selftest check-spares-selftest \
   handoff-selftest
+# The self-tests that time a placed database take that of CI's own flow, the derivative's.
+CI_VARS = FLOW_RESULTS=$(COMPACT_FLOW_RESULTS)
 
 .PHONY: ci
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
 	  echo "=== $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "=== $$step FAILED"; fi; \
+	  if $(MAKE) --no-print-directory $$step $(CI_VARS); then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "=== $$step FAILED"; fi; \
 	done; \
 	echo "ci: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
