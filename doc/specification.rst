@@ -753,7 +753,11 @@ The plan follows the data flow, south to north:
   pins outside the macro channels (x 38.93 to 80.30 and 96.39 to 117.07 um),
   22 rows each, about 70% full. The bus crosses the die between the
   ``pt_in`` pins and stage 1, on a wire of about 95 um that the fabric's own
-  driver carries and that gives ``pt_in`` its hold time. The block drives
+  driver carries and that gives ``pt_in`` its hold time. For that, each
+  ``pt_in`` port buffer is moved next to the stage 1 gate that it drives after
+  global placement (``flow/compact/pt_buffers.tcl``); left at the pins, the
+  576 buffers drove the wire and took 0.43 mW more (``compact_2`` against
+  ``compact_3``, ``runs/compact_3.rst``). The block drives
   only the short wires from stage 1 to stage 2 and from stage 2 to the
   ``pt_out`` pins. Stage 1 by the hot-state row (``compact_1``) cost 0.46 mW
   of switching in its flops for the 50 um wire to stage 2, and stage 1 by its
@@ -787,7 +791,10 @@ takes their skew. The derivative removes hold buffers at these causes:
   One gives the delay of two to four BUFx2 in about the same area.
 * The post-route ECO takes every endpoint to 12 ps of hold on the flow's
   extraction (``RXV_ECO_HOLD_MARGIN``), so that none is under the flow's
-  10 ps margin on sign-off's extraction.
+  10 ps margin on sign-off's extraction. It runs in two rounds, the second on
+  the first round's own extraction, since the first round routes again nets
+  that it does not time (wires split on a pin), which took one endpoint of
+  ``compact_release_1`` from +11.4 to +8.2 ps (``runs/compact_3.rst``).
 
 The largest cause left is the stream pipeline's hops from one stage to the
 next. Each stage has a clock gate of its own and the tree builds a subtree

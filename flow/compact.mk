@@ -22,10 +22,48 @@ COMPACT_FLOW = $(MAKE) --no-print-directory -f $(RXV_ROOT)/flow/rxv.mk RXV_BUILD
 
 # STAGES
 # Each runs the stages before it that are out of date, as ORFS does.
-COMPACT_STAGES := synth floorplan place-gp place cts route eco finish
-.PHONY: $(addprefix compact-,$(COMPACT_STAGES)) compact-final-timing
+COMPACT_STAGES := synth floorplan place-gp place cts route
+.PHONY: $(addprefix compact-,$(COMPACT_STAGES)) compact-eco compact-finish compact-final-timing
 $(addprefix compact-,$(COMPACT_STAGES)): ecn-src
 	$(COMPACT_FLOW) $(patsubst compact-%,%,$@)
+
+# POST-ROUTE ECO, TWO ROUNDS
+# Round 1 is release 1.0's ECO stage (flow/rxv.mk) on the routed database. Its route takes hold margin
+# back on nets that it routes again without repairing them: in compact_release_1 the wire of ctx_data[81],
+# split on a pin and routed again shorter, took u_ctx_store.held_static[81] from +11.4 to +8.2 ps at FF,
+# under the flow's 10 ps margin. Round 2 runs the same script (flow/stages/eco_hold.tcl) on round 1's
+# database with its own extraction, in the same variant, so that the finish and sign-off read eco/ as
+# before. It repairs every endpoint under RXV_ECO_HOLD_MARGIN again, and keeps round 1's database when
+# nothing misses. Round 1's result is kept as eco/5_5_eco_round1.odb. The incremental global route
+# starts ahead of the wires' timing there (RXV_ECO_GRT_FIRST): on round 1's database, started after
+# read_spef as in round 1, repair stopped with EST-0104.
+COMPACT_ROUND2 := $(COMPACT_ECO_RESULTS)/5_6_eco_round2.txt
+COMPACT_ECO_ENV = RXV_ECO_SPEF=$(COMPACT_ECO_RESULTS)/5_4_eco_in.spef RXV_ECO_SETUP_MARGIN=$(RXV_ECO_SETUP_MARGIN) \
+  RXV_ECO_SLEW_MARGIN=$(RXV_ECO_SLEW_MARGIN)
+
+compact-eco: ecn-src
+	$(COMPACT_FLOW) eco
+	$(MAKE) --no-print-directory $(COMPACT_ROUND2)
+
+$(COMPACT_ROUND2): $(COMPACT_ECO_RESULTS)/5_route.odb
+	@[ ! -f $(COMPACT_ECO_RESULTS)/eco_not_applied.txt ] || { echo "ECO round 2: round 1 was not applied"; exit 1; }
+	cp $(COMPACT_ECO_RESULTS)/5_route.odb $(COMPACT_ECO_RESULTS)/5_5_eco_round1.odb
+	cp $(COMPACT_ECO_RESULTS)/5_route.sdc $(COMPACT_ECO_RESULTS)/5_5_eco_round1.sdc
+	cp $(COMPACT_ECO_RESULTS)/5_route.odb $(COMPACT_ECO_RESULTS)/5_4_eco_in.odb
+	cp $(COMPACT_ECO_RESULTS)/5_route.sdc $(COMPACT_ECO_RESULTS)/5_4_eco_in.sdc
+	RXV_ODB=$(COMPACT_ECO_RESULTS)/5_4_eco_in.odb RXV_SPEF=$(COMPACT_ECO_RESULTS)/5_4_eco_in.spef \
+	  $(RXV_OPENROAD) flow/scripts/extract_spef.tcl > $(COMPACT_ECO_LOGS)/5_6_eco_round2_extract.log 2>&1
+	$(COMPACT_ECO_ENV) RXV_ECO_GRT_FIRST=1 $(COMPACT_ORFS) FLOW_VARIANT=eco run \
+	  RUN_SCRIPT=$(RXV_ROOT)/flow/stages/eco_hold.tcl RUN_LOG_NAME_STEM=5_6_eco_round2 > /dev/null \
+	  || { grep -E '^ECO|ERROR|FLW-' $(COMPACT_ECO_LOGS)/5_6_eco_round2.log | tail -20; exit 1; }
+	if grep -q '^ECO: nothing to repair' $(COMPACT_ECO_LOGS)/5_6_eco_round2.log; then \
+	  cp $(COMPACT_ECO_RESULTS)/5_5_eco_round1.odb $(COMPACT_ECO_RESULTS)/5_route.odb; \
+	  cp $(COMPACT_ECO_RESULTS)/5_5_eco_round1.sdc $(COMPACT_ECO_RESULTS)/5_route.sdc; \
+	fi
+	grep -hE '^ECO' $(COMPACT_ECO_LOGS)/5_6_eco_round2.log | sed 's/^ECO/ECO round 2/' | tee $@
+
+compact-finish: compact-eco
+	$(COMPACT_FLOW) finish
 
 compact-final-timing:
 	$(COMPACT_FLOW) final-timing
@@ -56,6 +94,8 @@ compact-power-sources: compact-floorplan
 
 # CHECKS OF THE FINAL DATABASE
 # The project's own checks, on the derivative's final database and the patched RTL, in a folder of their own.
+# The shift check takes the derivative's macro list: a clean checkout has no release 1.0 build (compact_release_1
+# failed on build/flow/tech/macros.mk).
 COMPACT_CHECKS := build/checks-compact
 COMPACT_FLOW_RESULTS := $(COMPACT_WORK)/results/asap7/rxv
 
@@ -65,7 +105,8 @@ compact-checks: ecn-src
 	$(MAKE) --no-print-directory check-slvt SLVT_DB=$(COMPACT_FINAL) CHECKS_BUILD=$(COMPACT_CHECKS) || failed=1; \
 	$(MAKE) --no-print-directory check-scan-shift SCAN_DB=$(COMPACT_FINAL) CHECKS_BUILD=$(COMPACT_CHECKS) || failed=1; \
 	XCHECK_ROOT=$(ECN_SRC) $(MAKE) --no-print-directory check-x-after-reset CHECKS_BUILD=$(COMPACT_CHECKS) || failed=1; \
-	$(MAKE) --no-print-directory check-shift-hold SHIFT_DB=$(COMPACT_ECO_RESULTS)/5_route.odb CHECKS_BUILD=$(COMPACT_CHECKS) || failed=1; \
+	SHIFT_MACRO_LIST=$(COMPACT_WORK)/tech/macros.mk \
+	  $(MAKE) --no-print-directory check-shift-hold SHIFT_DB=$(COMPACT_ECO_RESULTS)/5_route.odb CHECKS_BUILD=$(COMPACT_CHECKS) || failed=1; \
 	$(MAKE) --no-print-directory check-spares SPARES_DB=$(COMPACT_FINAL) SPARES_CHAINS=$(COMPACT_RESULTS)/scan_chains.txt \
 	  SPARES_OUT=$(COMPACT_CHECKS)/spares || failed=1; \
 	exit $$failed

@@ -370,10 +370,42 @@ layout-image``).
      - 0
      - 0 judged
      - SIGNOFF FAIL: goals (power 92.68 mW) alone, 28 passed
-
-``compact_trial_1`` to ``compact_signoff_2`` are release 1.2, the compact derivative, in a
+   * - ``compact_3``
+     - final (``pt_in`` buffers by stage 1)
+     - +24.2
+     - 0
+     - +11.0 (FF), +27.4 (SS)
+     - 0
+     - 0
+     - 3,414 hold buffers, 552 spare cells
+   * - ``compact_signoff_3``
+     - ``signoff run --record`` on ``compact_3``
+     - +24.2
+     - 0
+     - +11.0 (FF), +27.4 (SS)
+     - 0
+     - 0 judged
+     - SIGNOFF PASS, 29 passed; 92.15 mW
+   * - ``compact_release_1``
+     - ``make compact`` from a clean clone of ``b7987e8``, with its whole sign-off
+     - +19.0
+     - 0
+     - +8.2 (FF), +20.1 (SS)
+     - 0
+     - 0 judged
+     - SIGNOFF PASS, 30 passed; one FF endpoint under 10 ps; compact-checks failed (shift check's macro list)
+   * - ``compact_release_signoff_1``
+     - ``signoff run --release`` on ``compact_release_1``
+     - +19.0
+     - 0
+     - +8.2 (FF), +20.1 (SS)
+     - 0
+     - 0 judged
+     - SIGNOFF PASS, 30 passed; 92.12 mW
+``compact_trial_1`` to ``compact_signoff_3`` are release 1.2, the compact derivative, in a
 development build (12 threads): the trials in :doc:`compact_trials`, the whole flows and their
-sign-offs in :doc:`compact_1`. The slack of the trials and of ``compact_1`` is the flow's own on
+sign-offs in :doc:`compact_1` and :doc:`compact_3`. ``compact_release_1`` and
+``compact_release_signoff_1`` are its release run from a clean checkout (:doc:`compact_3`). The slack of the trials and of ``compact_1`` is the flow's own on
 OpenRCX extraction, that of the sign-off rows sign-off's.
 
 ``ecn_1`` to ``ecn_10`` are the ECO of release 1.1 on the final database of ``final_4``, in a
@@ -457,5 +489,5 @@ point), so no ECO database was written; its figures are the stage's own view bef
 one OpenRCX extraction in the flow's own session with both corners loaded,
 not from ``signoff``. ``route_1.png`` is the routed layout.
 
-The records: :doc:`compact_trials`, :doc:`compact_1`, :doc:`ecn_release`, :doc:`ecn_10`, :doc:`ecn_9`, :doc:`synth_1`, :doc:`place_1`, :doc:`cts_1`, :doc:`cts_skew`,
+The records: :doc:`compact_trials`, :doc:`compact_1`, :doc:`compact_3`, :doc:`ecn_release`, :doc:`ecn_10`, :doc:`ecn_9`, :doc:`synth_1`, :doc:`place_1`, :doc:`cts_1`, :doc:`cts_skew`,
 :doc:`cts_scan_order`, :doc:`route_2`, :doc:`signoff_1`, :doc:`signoff_2`, :doc:`signoff_3`.

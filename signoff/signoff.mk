@@ -18,8 +18,9 @@ signoff-record:
 CI_STEPS := signoff-function ecn-signoff-function compact-signoff-function bench-macros flow-withdrawn-selftest \
   compact-ci release-guard release-guard-selftest check-x-after-reset checks-selftest check-spares-selftest \
   handoff-selftest
-# The self-tests that time a placed database take that of CI's own flow, the derivative's.
-CI_VARS = FLOW_RESULTS=$(COMPACT_FLOW_RESULTS)
+# The self-tests that time a placed database take that of CI's own flow, the derivative's, and its macro list,
+# which a clean checkout has only from that flow.
+CI_VARS = FLOW_RESULTS=$(COMPACT_FLOW_RESULTS) SHIFT_MACRO_LIST=$(COMPACT_WORK)/tech/macros.mk
 
 .PHONY: ci
 ci:

@@ -3,6 +3,19 @@ load_design 5_4_eco_in.odb 5_4_eco_in.sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
+# RXV_ECO_GRT_FIRST, when set, starts the incremental global route before the wires are read, as the
+# second round of the compact derivative needs on a database that an ECO routed: started after
+# read_spef there, repair stops with EST-0104. The database that this script then writes when nothing
+# misses has no fillers, and the caller keeps its input instead. Unset, the script runs as before.
+set grt_first [expr {[info exists ::env(RXV_ECO_GRT_FIRST)] && $::env(RXV_ECO_GRT_FIRST) ne ""}]
+if {$grt_first} {
+  source $::env(FASTROUTE_TCL)
+  source $::env(PRE_GLOBAL_ROUTE_TCL)
+  set_dont_use $::env(DONT_USE_CELLS)
+  remove_fillers
+  global_route -start_incremental
+}
+
 # PARASITICS
 # The routed wires come from a separate extraction session, since extract_parasitics drops the
 # router's patches from the database it runs on. Nets that repair creates or splits fall back to
@@ -69,13 +82,17 @@ write_def $::env(RESULTS_DIR)/5_4_eco_before.def
 
 # ROUTING SETTINGS
 # As in the route stage: the platform's layer adjustment and our clock layers.
-source $::env(FASTROUTE_TCL)
-source $::env(PRE_GLOBAL_ROUTE_TCL)
-set_dont_use $::env(DONT_USE_CELLS)
+if {!$grt_first} {
+  source $::env(FASTROUTE_TCL)
+  source $::env(PRE_GLOBAL_ROUTE_TCL)
+  set_dont_use $::env(DONT_USE_CELLS)
+}
 
 # REPAIR
-remove_fillers
-global_route -start_incremental
+if {!$grt_first} {
+  remove_fillers
+  global_route -start_incremental
+}
 repair_design -slew_margin $::env(RXV_ECO_SLEW_MARGIN) -cap_margin $::env(RXV_ECO_SLEW_MARGIN) -verbose
 repair_timing -setup -setup_margin $::env(RXV_ECO_SETUP_MARGIN) -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $hold_margin -verbose

@@ -8,7 +8,7 @@ Layout of run `final_4` after routing and fill, with standard cells coloured by 
 
 Release 1.1 adds the ECN congestion mark: descriptor bit 89 (`ecn_ce`) is set for a packet whose IP ECN field is at Congestion Experienced, and event counter 16 (`ECN_CE`, 0x0140) counts the marked descriptors (`doc/interface.rst`, Release 1.1). It is built as an ECO on release 1.0's final database. The RTL and test change is a patch in `eco/` that make applies to a copy of the sources, so the RTL and scripts of release 1.0 stay as they are and `make signoff` still builds release 1.0. `make ecn` takes release 1.0's final database (building it when it is missing) through the ECO, its sign-off `signoff/rxv_ecn.toml`, the project's checks and the hand-off views. The figures of release 1.1 below come from the ECO run `ecn_10` and its sign-off `ecn_signoff_2` in a development build. The release run from one clean checkout of `3a225de` (`runs/ecn_release.rst`) built release 1.0 with `make signoff` (`SIGNOFF PASS rxv: 30 passed`, databases equal bit for bit to `release_1`'s) and then release 1.1 with `make ecn`, whose final database equals `ecn_10`'s bit for bit. Release 1.1 is not signed off: its sign-off ends `SIGNOFF OPEN`, since sign-off's equivalence check leaves the 64 CRC term registers of the ICRC checker undecided. That is a `tool:` row in `signoff/pending`, and the project's BDD proof `make ecn-check-bdd` stands in for those registers (see Open and known limits). Every other check passes, the comparison with the patched RTL included.
 
-Release 1.2 is the compact derivative `rxv_compact`: release 1.1's function on a die of 119.232 x 147.960 um (17,641.6 um2, 15% below release 1.0), laid out again from synthesis with a floorplan planned from the data flow, hold buffers cut at their causes and 552 spare cells for metal-only ECOs (`doc/specification.rst`, Release 1.2). `make compact COMPACT_RUN=NAME` builds it in `build/compact` from the patched sources: synthesis, floorplan, placement, scan, clock tree, route, post-route ECO, fill and GDS, the project's checks, `signoff run signoff/rxv_compact.toml`, the hand-off views in `build/handoff-compact` and the reports. Its settings are in `flow/compact/`, and `make release-guard` shows that every file that releases 1.0 and 1.1 build from is as at `3a225de` or listed with its reason in `flow/release_accepted.txt`. Release 1.2 is not signed off yet. Its development build `compact_2` (scripts of `50de596`) passes every check of its sign-off but the power goal: `compact_signoff_2` ended `SIGNOFF FAIL rxv_compact: 28 passed; failed: goals`, at 92.68 mW against 92.25 mW. The cause is traced (`runs/compact_1.rst`, Power): the `pt_in` port buffers sat at the pins and drove the 95 um bus wire. `flow/compact/pt_buffers.tcl` now puts them by stage 1, which should save about 0.49 mW, but no build has run it yet, and the release run from one clean checkout is still to be made.
+Release 1.2 is the compact derivative `rxv_compact`: release 1.1's function on a die of 119.232 x 147.960 um (17,641.6 um2, 15% below release 1.0), laid out again from synthesis with a floorplan planned from the data flow, hold buffers cut at their causes and 552 spare cells for metal-only ECOs (`doc/specification.rst`, Release 1.2). `make compact COMPACT_RUN=NAME` builds it in `build/compact` from the patched sources: synthesis, floorplan, placement, scan, clock tree, route, post-route ECO, fill and GDS, the project's checks, `signoff run signoff/rxv_compact.toml`, the hand-off views in `build/handoff-compact` and the reports. Its settings are in `flow/compact/`, and `make release-guard` shows that every file that releases 1.0 and 1.1 build from is as at `3a225de` or listed with its reason in `flow/release_accepted.txt`; the one of those that their databases depend on, `flow/stages/eco_hold.tcl`, was run again for release 1.0's ECO and gave its database bit for bit (`runs/compact_3.rst`). The development build `compact_3` (scripts of `ac043d9`) and its sign-off `compact_signoff_3` ended `SIGNOFF PASS rxv_compact: 29 passed`, at 92.15 mW against the power goal of 92.25 mW, and wrote the `rxv_compact` rows of `runs/signoff.csv`. The release run `compact_release_1`, from one clean clone of `b7987e8` with an empty build folder (`runs/compact_3.rst`), ended its whole sign-off and `--release` with `SIGNOFF PASS rxv_compact: 30 passed`, but it is not a release: one FF endpoint has +8.2 ps of hold, under the flow's 10 ps margin that release 1.2 must keep, and its project check of shift timing could not run in a clean checkout. Both are fixed in the head commit (a second ECO round, and the derivative's macro list for that check), and the next release run is still to be made. Two builds of one commit at the same thread count also gave different databases from the tree stage on, with a cause not yet traced (see Open and known limits).
 
 Release 1.0 was built by `make signoff` from a clean checkout with an empty build folder at commit `a393798`. Its whole `signoff` run on that GDS, `signoff_4`, ended `SIGNOFF PASS rxv: 30 passed` (frozen, antenna, rebuilt and levels not applicable). `signoff run --release` on the same GDS, `release_1`, ended `SIGNOFF PASS` with nothing open. `signoff/pending` holds no row for release 1.0. The outline is held to the locked goal of 20,856 um2. Both latencies are unchanged: a beat leaves 8 cycles after it enters (9 allowed), and the static context is read in one cycle with the bank select. The figures rest on the macros' typical-only timing views and on the kit's and the requirements' macro power, so they are estimates. `runs/signoff_4.rst` is the record of release 1.0, `runs/eco_7.rst` that of its post-route ECO, and `runs/ecn_9.rst` and `runs/ecn_10.rst` those of release 1.1.
 
@@ -16,32 +16,32 @@ The RTL of release 1.0 is frozen (`doc/specification.rst`, RTL freeze), and rele
 
 ## Targets and results
 
-Release 1.0 figures are from the build of `a393798` (runs `route_5`, `eco_8`, `final_4`, `signoff_4`, `release_1`). Release 1.1 figures are from the ECO run `ecn_10` on the final database of `final_4` and its sign-off run `ecn_signoff_2`, made with the scripts of `abac8ef` in a development build. The release build of `3a225de` (`ecn_11`, `ecn_release_1`) gave the same final database bit for bit. Release 1.2 figures are from the development build `compact_2` (scripts of `50de596`) and its sign-off `compact_signoff_2`, which is not a release.
+Release 1.0 figures are from the build of `a393798` (runs `route_5`, `eco_8`, `final_4`, `signoff_4`, `release_1`). Release 1.1 figures are from the ECO run `ecn_10` on the final database of `final_4` and its sign-off run `ecn_signoff_2`, made with the scripts of `abac8ef` in a development build. The release build of `3a225de` (`ecn_11`, `ecn_release_1`) gave the same final database bit for bit. Release 1.2 figures are from the development build `compact_3` (scripts of `ac043d9`) and its sign-off `compact_signoff_3`; the release run `compact_release_1` (`b7987e8`) differs from them and is given in `runs/compact_3.rst` (setup +19.0 ps at SS, hold +8.2 ps at FF, 92.12 mW, drop 2.42%).
 
-| Target | Limit | Release 1.0 | Release 1.1 | Release 1.2 (development) | Run |
+| Target | Limit | Release 1.0 | Release 1.1 | Release 1.2 | Run |
 |---|---|---|---|---|---|
-| Die | 1.0 and 1.1: at most 20,856 um2; 1.2: at most 17,700 um2 | 129.60 x 160.92 um (20,855.2 um2) | the same, frozen | 119.232 x 147.960 um (17,641.6 um2) | `release_1`, `ecn_signoff_2`, `compact_signoff_2` |
-| Utilization | 1.0: 52% at floorplan; 1.2: 62% | 52.1% at floorplan | 57% routed (7,244 um2 of cells, 3,933 um2 of macros in 19,619 um2) | 62.1% at floorplan, 67.4% routed (7,187 um2 of cells, 3,933 um2 of macros in 16,506 um2) | `final_4`, `ecn_signoff_2`, `compact_signoff_2` |
-| Cells | about 50,000 instances | 39,925 synthesized, 49,885 placed | 40,247 synthesized, 50,387 placed | 40,247 synthesized, 48,216 placed | the same |
-| Hold buffers | 1.2: at most 4,500 | 6,048 | 6,106 | 3,596 (2,973 at the tree, 144 at global route, 479 in the ECO) | `make report-hold-buffers` on `final_4`, `ecn_10`, `compact_2` |
-| Spare cells | 1.2: about 1% of instances | none | none | 552 in 46 clusters, every point within 14.7 um of one | `make check-spares` on `compact_2` |
-| Setup WNS, func SS / TT / FF | 1.0 GHz at SS, 0.63 V, 100 C | +23.1 / +114.1 / +157.7 ps | +13.4 / +115.2 / +157.2 ps | +25.0 / +126.8 / +183.7 ps | `release_1`, `ecn_signoff_2`, `compact_signoff_2` |
-| Setup WNS, shift SS / TT / FF | 100 MHz | +813.7 / +872.1 / +904.0 ps | +812.0 / +871.3 / +903.8 ps | +794.3 / +856.0 / +890.5 ps | the same |
-| Hold WNS, SS / TT / FF, both modes | no violation | +13.3 / +13.3 / +6.2 ps | +18.0 / +17.0 / +9.9 ps | +16.5 / +15.8 / +10.8 ps | the same |
-| Hold margin at FF | 1.2: no endpoint under the flow's 10 ps | 27 endpoints under it | 3 under it | none under it (worst +10.8 ps) | the same |
+| Die | 1.0 and 1.1: at most 20,856 um2; 1.2: at most 17,700 um2 | 129.60 x 160.92 um (20,855.2 um2) | the same, frozen | 119.232 x 147.960 um (17,641.6 um2) | `release_1`, `ecn_signoff_2`, `compact_signoff_3` |
+| Utilization | 1.0: 52% at floorplan; 1.2: 62% | 52.1% at floorplan | 57% routed (7,244 um2 of cells, 3,933 um2 of macros in 19,619 um2) | 62.1% at floorplan, 67.2% routed (7,161 um2 of cells, 3,933 um2 of macros in 16,506 um2) | `final_4`, `ecn_signoff_2`, `compact_signoff_3` |
+| Cells | about 50,000 instances | 39,925 synthesized, 49,885 placed | 40,247 synthesized, 50,387 placed | 40,247 synthesized, 47,999 placed | the same |
+| Hold buffers | 1.2: at most 4,500 | 6,048 | 6,106 | 3,414 (2,678 at the tree, 260 at global route, 476 in the ECO) | `make report-hold-buffers` on `final_4`, `ecn_10`, `compact_3` |
+| Spare cells | 1.2: about 1% of instances | none | none | 552 in 46 clusters, every point within 14.7 um of one | `make check-spares` on `compact_3` |
+| Setup WNS, func SS / TT / FF | 1.0 GHz at SS, 0.63 V, 100 C | +23.1 / +114.1 / +157.7 ps | +13.4 / +115.2 / +157.2 ps | +24.2 / +131.8 / +190.8 ps | `release_1`, `ecn_signoff_2`, `compact_signoff_3` |
+| Setup WNS, shift SS / TT / FF | 100 MHz | +813.7 / +872.1 / +904.0 ps | +812.0 / +871.3 / +903.8 ps | +805.1 / +864.1 / +896.8 ps | the same |
+| Hold WNS, SS / TT / FF, both modes | no violation | +13.3 / +13.3 / +6.2 ps | +18.0 / +17.0 / +9.9 ps | +27.4 / +19.4 / +11.0 ps | the same |
+| Hold margin at FF | 1.2: no endpoint under the flow's 10 ps | 27 endpoints under it | 3 under it | none under it (worst +11.0 ps) | the same |
 | Slew and capacitance | Liberty's and the SDC's limits | 0 pins over | 0 pins over | 0 pins over | the same |
-| Power on the workload | 1.2: at most 92.25 mW | 92.1 mW | 92.2 mW | 92.68 mW, over the goal | the same (estimates, typical-only macro views) |
-| Static IR drop | 3% per rail | 2.20% | 2.20% | 2.43% VDD, 1.94% VSS (12 bumps of each rail) | the same (estimates) |
-| Wire length | | 414,117 um | 429,616 um | 400,387 um | the same |
+| Power on the workload | 1.2: at most 92.25 mW | 92.1 mW | 92.2 mW | 92.15 mW | the same (estimates, typical-only macro views) |
+| Static IR drop | 3% per rail | 2.20% | 2.20% | 2.42% VDD, 1.96% VSS (12 bumps of each rail) | the same (estimates) |
+| Wire length | | 414,117 um | 429,616 um | 402,147 um | the same |
 | Throughput, latency | 64 bytes and one header a cycle; 9 cycles at most | 64 bytes, 1 descriptor a cycle; 8 cycles | the same | the same | bench `test=workload` |
 | SLVT share | 32% of cells at most | 2.91% | 3.08% | 2.99% | `make check-slvt` |
 | DRC | no class beyond a stock block's | 0 judged markers | 0 judged markers | 0 judged markers | `release_1`, `ecn_signoff_2`, `compact_signoff_2` |
 | Scan chains | at most 400 flops, one domain each | 28 chains, 9,338 flops | 28 chains, 9,388 flops | 28 chains, 9,434 flops (46 spare flops) | `make check-scan-shift` |
 | Equivalence | the netlist proves against its synthesis | passed | no register differs; 64 CRC term registers undecided (open, `tool:` row), proved by `make ecn-check-bdd` | passed, against its own synthesis | the same |
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 30 passed | SIGNOFF OPEN (the tool row) | SIGNOFF FAIL: goals (power), 28 passed | the same |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 30 passed | SIGNOFF OPEN (the tool row) | SIGNOFF PASS, 30 passed; the release run's `--release` SIGNOFF PASS too, but with one FF endpoint under the 10 ps margin | `compact_signoff_3`, `compact_release_signoff_1` |
 | ECO, frozen | 1.1: placement, pins, pin order, outline kept | | kept; cells moved 0, added 895, nets rerouted 2,180 | | `ecn_signoff_2` |
 
-Runs are recorded in `runs/runs.rst`, with the records `runs/signoff_4.rst` (release 1.0), `runs/ecn_9.rst` and `runs/ecn_10.rst` (the ECO) and `runs/ecn_release.rst` (the release run of both). `runs/signoff.csv` holds the figures that `signoff run --record` wrote: the `rxv` rows on the GDS of `final_4`, the `rxv_ecn` rows on that of `ecn_10` (`ecn_signoff_2`) and the `rxv_compact` rows on that of `compact_2` (`compact_signoff_2`). The records of release 1.2 are `runs/compact_trials.rst` and `runs/compact_1.rst`.
+Runs are recorded in `runs/runs.rst`, with the records `runs/signoff_4.rst` (release 1.0), `runs/ecn_9.rst` and `runs/ecn_10.rst` (the ECO) and `runs/ecn_release.rst` (the release run of both). `runs/signoff.csv` holds the figures that `signoff run --record` wrote: the `rxv` rows on the GDS of `final_4`, the `rxv_ecn` rows on that of `ecn_10` (`ecn_signoff_2`) and the `rxv_compact` rows on that of `compact_3` (`compact_signoff_3`). The records of release 1.2 are `runs/compact_trials.rst`, `runs/compact_1.rst` and `runs/compact_3.rst`.
 
 <img src="runs/ecn_10_eco_cells.png" width="360" alt="layout of ecn_10 with the 895 cells that the ECO added in red">
 
@@ -51,12 +51,13 @@ The ECO's cells in run `ecn_10`: counter 16 and the new read select beside the e
 
 Release 1.2 is open. These are its items:
 
-- Power: `compact_signoff_2` read 92.68 mW against the goal of 92.25 mW, its only failed check. The fix (`flow/compact/pt_buffers.tcl`, the `pt_in` buffers by stage 1) is committed and was run by hand on `compact_2`'s global placement only. It is expected to save about 0.49 mW, which would leave about 0.05 mW of margin. If that is not enough, the spare flops' clock and the repair buffers are the next to look at.
-- The release run (one clean checkout, `make compact COMPACT_RUN=NAME`, the whole sign-off, `--release` with its own `--out`, the hand-off views and `make reports` on its final database) has not been made, and `runs/signoff.csv`'s `rxv_compact` rows are those of `compact_signoff_2`, to be recorded again from the build that carries the fix.
-- `flow/stages/eco_hold.tcl` changed for the derivative (`flow/release_accepted.txt`). Release 1.0's build leaves `RXV_ECO_HOLD_MARGIN` unset and has a hold miss before its ECO (`ECO misses: setup 0 hold 1`), so it takes the same repair commands as before; release 1.0's ECO was not rebuilt to compare the database checksums.
-- The stream pipeline's hops from stage to stage carry most of the hold buffers left (about 2,050 at the tree stage of `compact_2`), since each stage's clock gate has a subtree of its own.
-- The IR drop keeps 0.57 points of the 3% on release 1.0's bump map assumed on the new outline. The chip's real bump offset must be checked.
-- `make compact-final-timing` was not run to its end on `compact_2`; its figures are sign-off's.
+- No release yet: the release run `compact_release_1` (`b7987e8`) passed its whole sign-off and `--release`, but `ctx_data[81]` into `u_ctx_store.held_static[81]` has +8.2 ps of hold at FF, under the 10 ps margin. The ECO did not repair it at +11.4 ps on its own extraction, and routing the net again, as one whose wire was split on a pin, took 3.2 ps from it. The head commit adds a second ECO round on round 1's own extraction (`flow/compact.mk`); run on a copy of that release run's ECO result only, it added 16 hold buffers and the flow's timing then read +11.5 ps at FF (`runs/compact_3.rst`); it has not run in a build from synthesis or been signed off.
+- In the same release run, `make compact`'s step `compact-checks` failed: `check-shift-hold` read release 1.0's macro list, which a clean checkout does not have. The head commit gives it the derivative's. Run afterwards on the release run's routed database, the check passed at SS and FF.
+- Two builds of one commit at 12 threads (`compact_3` and `compact_release_1`) agree bit for bit up to placement, but their tree stage databases differ in the order of one net's pins and of the supply nets' connections, so that their routes and figures differ (FF hold +11.0 against +8.2 ps). The cause is not traced, so a development build does not foretell the release build exactly.
+- Power has 0.10 to 0.13 mW of margin (92.146 and 92.124 mW against 92.25 mW), so a repair that adds a few hundred hold buffers would break the goal.
+- The stream pipeline's hops from stage to stage carry most of the hold buffers left (2,025 register-input buffers at the tree stage of `compact_3`), since each stage's clock gate has a subtree of its own.
+- The IR drop keeps 0.58 points of the 3% on release 1.0's bump map assumed on the new outline. The chip's real bump offset must be checked.
+- Release 1.1's `tool:` row was tried again with sign-off 1.6d (`ecn_equiv_retry`): the same 64 registers stay undecided.
 
 Release 1.0 has nothing open in sign-off. Release 1.1 is not signed off: `signoff run signoff/rxv_ecn.toml` ends `SIGNOFF OPEN` (`ecn_signoff_2`), and `--release`, which allows nothing open, ends `SIGNOFF FAIL rxv_ecn: 30 passed; failed: equiv` (`ecn_release_1`). Its equivalence check finds no register that differs from the patched synthesis, but leaves the 64 CRC term registers `u_icrc_check.s2_term` undecided: the patched synthesis builds their XOR trees differently from release 1.0's, and the check's ABC run stops at a fixed bound of 50,000 conflicts, which `patience` does not raise. That is the `tool:` row of `signoff/pending`. The project's `make ecn-check-bdd` (`scripts/check_register_bdd.py`, part of `make ecn-checks`) stands in for those 64 registers only: it collapses each register's miter of final netlist and patched synthesis to a BDD, which must be the constant 0, and all 64 are. Sign-off's comparison with the patched RTL passes. These are known and listed in the records:
 
