@@ -294,14 +294,49 @@ own stand beside them:
 Release 1.2
 -----------
 
-The compact derivative has release 1.1's function, so its bench is release
-1.1's (``tb/`` with ``eco/ecn_bench.patch``, both locked) and it runs on the
-same patched sources. What is new is the layout, and the checks follow it:
+The compact derivative has release 1.1's function with the register bridge
+mend, so an access starts only when ``reg_req`` rises (:doc:`interface`,
+section Registers). Its bench is release 1.1's (``tb/`` with
+``eco/ecn_bench.patch``, both locked) with ``eco/reg_bridge_bench.patch``.
+The patch adds late drops to the ``registers`` run, since sign-off allows a
+bench at most twelve runs. After the run's own register cases it goes on:
+
+* Reads of ``ID``, ``PARAMS``, ``STATUS`` and counter 0 and a clear of
+  counter 1, with ``reg_req`` dropped on time and 1 to 6 cycles late, at each
+  of the bench's nine ``clk_reg`` phases.
+* After each drop the port is once left idle for 16 cycles and once given a
+  read of another register after one low cycle.
+* A second ``reg_ack`` for one rise of ``reg_req``, a ``reg_ack`` while
+  ``reg_req`` is low or a wrong value fails.
+* After a late clear, counter 1 must count every ``PASS`` verdict, both when
+  they start right after ``reg_ack`` and, against the model, when one arrives
+  in every cycle.
+
+The same cases run alone with ``+test=reg_late_drop``.
+
+Lateness is counted from the drop of a requester clocked by ``clk_reg``, which
+still shows ``reg_req`` high at the first edge after the ``reg_ack`` cycle.
+The bench drives on the falling edge, so it can also drop within the
+``reg_ack`` cycle, and that case is a control. The run moves ``clk_reg``
+between phases by stretching one low half while the port is idle. On release
+1.1's RTL the ``registers`` run fails at its first drop two cycles late::
+
+  MISMATCH at 34431.540 ns, core cycle 34432: clk_reg 0.540 ns after clk_core, reg_req dropped 2 cycles late: reg_ack after reg_req was low for 3 clk_reg cycles (read of 0000, reg_req dropped 2 cycles late)
+
+In a copy of the bench that does not stop at the first failure, every drop 2
+to 6 cycles late failed at all nine phases on release 1.1's RTL, and every
+drop on time or one cycle late passed. With the mend all 12 runs pass. The
+patch also splits the requester's launch condition into two nested ``if``
+statements, because Verilator 5.046 compiled the single condition without its
+``reg_active == null`` term, so a queued access could replace one still in
+flight. No earlier run queues an access while another is in flight.
+
+What is new besides is the layout, and the checks follow it:
 
 * CI runs the derivative's flow through global placement, the floorplan and
   scan check on it (``make compact-check``, with the derivative's own
   utilization target and pin table), ``signoff run --early`` on its placed
-  database, and lock and design of ``signoff/rxv_compact.toml``. These take
+  database, and lock, design and bench of ``signoff/rxv_compact.toml``. These take
   the place of release 1.0's flow through global placement, to keep CI near
   20 minutes.
 * ``make release-guard`` holds releases 1.0 and 1.1 instead: it fails when a
@@ -326,6 +361,12 @@ Weaknesses
 ----------
 
 * Counter wrap at 2^32 is not reached.
+* The bench's requester can raise ``reg_req`` again on the falling edge that
+  ends an access when the next access is already queued with a gap of one,
+  which leaves no low cycle between the two. No run queues an access that
+  early.
+* ``make bench-macros`` and ``bench-faults`` build the base bench, so they do
+  not include the late drops.
 * Macro reads and writes are compared only over the part of a run after its
   last core reset, and only in ``make bench-macros``, which CI does not run.
   They are not compared on the netlists.

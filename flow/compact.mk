@@ -1,7 +1,21 @@
-# Release 1.2: the compact derivative rxv_compact. Release 1.1's function (the RTL of release 1.0 with
-# eco/ecn_rtl.patch, from make ecn-src) laid out again from synthesis on the derivative's outline, in a
-# build folder of its own. The stage targets of flow/rxv.mk run with the derivative's configuration
-# (flow/compact/config.mk), so that the files that releases 1.0 and 1.1 build from stay as they are.
+# Release 1.2: the compact derivative rxv_compact. Release 1.1's function laid out again from synthesis
+# on the derivative's outline, in a build folder of its own. Its sources are the RTL and bench of release
+# 1.0 with release 1.1's patches (eco/ecn_*.patch) and the register bridge mend (eco/reg_bridge_*.patch),
+# which releases 1.0 and 1.1 do not carry. The stage targets of flow/rxv.mk run with the derivative's
+# configuration (flow/compact/config.mk), so that the files that releases 1.0 and 1.1 build from stay as
+# they are.
+
+# PATCHED SOURCES
+COMPACT_SRC     := build/compact-src/src
+COMPACT_DESIGN  := build/compact-src/design.json
+COMPACT_PATCHES := eco/ecn_rtl.patch eco/ecn_bench.patch eco/reg_bridge_rtl.patch $(wildcard eco/reg_bridge_bench.patch)
+COMPACT_RTL      = $(addprefix $(COMPACT_SRC)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
+
+$(COMPACT_DESIGN): $(COMPACT_PATCHES) design.json flow/scripts/patched_sources.sh $(wildcard rtl/*.sv tb/*.sv)
+	flow/scripts/patched_sources.sh $(COMPACT_SRC) $@ $(COMPACT_PATCHES)
+
+.PHONY: compact-src
+compact-src: $(COMPACT_DESIGN)
 
 COMPACT_BUILD   ?= build/compact
 COMPACT_WORK    := $(abspath $(COMPACT_BUILD)/flow)
@@ -16,7 +30,7 @@ COMPACT_THREADS := 12
 
 COMPACT_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(RXV_ROOT)/$(COMPACT_CONFIG) \
   WORK_HOME=$(COMPACT_WORK) NUM_CORES=$(COMPACT_THREADS) DONT_USE_CELLS="$(RXV_DONT_USE)" \
-  RXV_VERILOG_FILES="$(abspath $(ECN_RTL))"
+  RXV_VERILOG_FILES="$(abspath $(COMPACT_RTL))"
 COMPACT_FLOW = $(MAKE) --no-print-directory -f $(RXV_ROOT)/flow/rxv.mk RXV_BUILD=$(COMPACT_BUILD)/flow \
   RXV_THREADS=$(COMPACT_THREADS) 'RXV_ORFS=$(COMPACT_ORFS)'
 
@@ -24,7 +38,7 @@ COMPACT_FLOW = $(MAKE) --no-print-directory -f $(RXV_ROOT)/flow/rxv.mk RXV_BUILD
 # Each runs the stages before it that are out of date, as ORFS does.
 COMPACT_STAGES := synth floorplan place-gp place cts route
 .PHONY: $(addprefix compact-,$(COMPACT_STAGES)) compact-eco compact-finish compact-final-timing
-$(addprefix compact-,$(COMPACT_STAGES)): ecn-src
+$(addprefix compact-,$(COMPACT_STAGES)): compact-src
 	$(COMPACT_FLOW) $(patsubst compact-%,%,$@)
 
 # POST-ROUTE ECO, TWO ROUNDS
@@ -41,7 +55,7 @@ COMPACT_ROUND2 := $(COMPACT_ECO_RESULTS)/5_6_eco_round2.txt
 COMPACT_ECO_ENV = RXV_ECO_SPEF=$(COMPACT_ECO_RESULTS)/5_4_eco_in.spef RXV_ECO_SETUP_MARGIN=$(RXV_ECO_SETUP_MARGIN) \
   RXV_ECO_SLEW_MARGIN=$(RXV_ECO_SLEW_MARGIN)
 
-compact-eco: ecn-src
+compact-eco: compact-src
 	$(COMPACT_FLOW) eco
 	$(MAKE) --no-print-directory $(COMPACT_ROUND2)
 
@@ -93,18 +107,18 @@ compact-power-sources: compact-floorplan
 	  $(RXV_OPENROAD) flow/scripts/bump_sources.tcl
 
 # CHECKS OF THE FINAL DATABASE
-# The project's own checks, on the derivative's final database and the patched RTL, in a folder of their own.
+# The project's own checks, on the derivative's final database and its patched RTL, in a folder of their own.
 # The shift check takes the derivative's macro list: a clean checkout has no release 1.0 build (compact_release_1
 # failed on build/flow/tech/macros.mk).
 COMPACT_CHECKS := build/checks-compact
 COMPACT_FLOW_RESULTS := $(COMPACT_WORK)/results/asap7/rxv
 
 .PHONY: compact-checks
-compact-checks: ecn-src
+compact-checks: compact-src
 	@failed=0; \
 	$(MAKE) --no-print-directory check-slvt SLVT_DB=$(COMPACT_FINAL) CHECKS_BUILD=$(COMPACT_CHECKS) || failed=1; \
 	$(MAKE) --no-print-directory check-scan-shift SCAN_DB=$(COMPACT_FINAL) CHECKS_BUILD=$(COMPACT_CHECKS) || failed=1; \
-	XCHECK_ROOT=$(ECN_SRC) $(MAKE) --no-print-directory check-x-after-reset CHECKS_BUILD=$(COMPACT_CHECKS) || failed=1; \
+	XCHECK_ROOT=$(COMPACT_SRC) $(MAKE) --no-print-directory check-x-after-reset CHECKS_BUILD=$(COMPACT_CHECKS) || failed=1; \
 	SHIFT_MACRO_LIST=$(COMPACT_WORK)/tech/macros.mk \
 	  $(MAKE) --no-print-directory check-shift-hold SHIFT_DB=$(COMPACT_ECO_RESULTS)/5_route.odb CHECKS_BUILD=$(COMPACT_CHECKS) || failed=1; \
 	$(MAKE) --no-print-directory check-spares SPARES_DB=$(COMPACT_FINAL) SPARES_CHAINS=$(COMPACT_RESULTS)/scan_chains.txt \
@@ -113,16 +127,16 @@ compact-checks: ecn-src
 
 # SIGN-OFF
 .PHONY: compact-signoff-function compact-signoff-full compact-signoff-record compact-signoff-release
-compact-signoff-function: ecn-src
-	signoff run signoff/rxv_compact.toml -j $(SIGNOFF_CORES) --only lock,design --out build/signoff/rxv_compact.function
+compact-signoff-function: compact-src
+	signoff run signoff/rxv_compact.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff/rxv_compact.function
 
-compact-signoff-full: ecn-src
+compact-signoff-full: compact-src
 	signoff run signoff/rxv_compact.toml -j $(SIGNOFF_CORES) --out build/signoff/rxv_compact
 
-compact-signoff-record: ecn-src
+compact-signoff-record: compact-src
 	signoff run signoff/rxv_compact.toml -j $(SIGNOFF_CORES) --record --out build/signoff/rxv_compact
 
-compact-signoff-release: ecn-src
+compact-signoff-release: compact-src
 	signoff run signoff/rxv_compact.toml -j $(SIGNOFF_CORES) --release --out build/signoff/rxv_compact.release
 
 # HAND-OFF VIEWS

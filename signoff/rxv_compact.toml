@@ -2,7 +2,7 @@
 # outline. rxv_compact.power.toml holds the feed points under the assumed bumps, from make compact-power-sources.
 include = ["signoff/rxv_compact.limits.toml", "signoff/rxv_compact.power.toml"]
 name = "rxv_compact"
-design = "build/ecn/design.json"
+design = "build/compact-src/design.json"
 patience = 4
 
 [files]
