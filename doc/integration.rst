@@ -35,7 +35,7 @@ an empty file leaves nothing behind.
    ``rxv_top_ss.lib``, "Timing model at SS (0.63 V, 100 C), func mode, without input drivers", "2,166,104"
    ``rxv_top_ff.lib``, "Timing model at FF (0.77 V, 0 C), func mode, without input drivers", "2,158,977"
    ``rxv_top_func.sdc``, "Functional constraints, flat", "1,214,555"
-   ``rxv_top_shift.sdc``, "Shift constraints with ``scan_en`` and ``scan_mode`` held at 1, flat", "1,228,381"
+   ``rxv_top_shift.sdc``, "Shift constraints with ``scan_mode`` held at 1 and ``scan_en`` timed, flat", "1,228,381"
    ``rxv_top_pins.txt``, "Pin order, a copy of ``flow/pins/rxv_pins.txt``", "78,941"
    ``rxv_top_scan_chains.txt``, "Scan chain order, a copy of the stitching step's chain file (see Test)", "541,854"
    ``MANIFEST``, "Run, commit, tree state, tool versions, and the size and source of each view", ""
@@ -68,8 +68,12 @@ each view with its size in bytes and its source. For release 1.0 it gives:
 pins with the database, the pin order with the pin table, the chain order with
 the database and the MANIFEST sizes with the files, and it fails on an SDC that
 reads a file or is not flat, an FF model that is not faster than SS, and a
-model written with an input driver. On ``final_4`` it passed with 12 files, a
-die of 129.600 by 160.920 um and 2,668 ports.
+model written with an input driver. It also times ``rxv_top.v`` with the SS
+Liberty and ``rxv_top_shift.sdc`` in a separate OpenSTA session, as the chip
+would, and fails when a scan flop has no clock at its clock pin or a
+``scan_in`` or ``scan_out`` port is on no timed path. On ``final_4`` it passed
+with 12 files, a die of 129.600 by 160.920 um and 2,668 ports. The shift view
+has not been timed on ``final_4``.
 
 Pins and layers
 ---------------
@@ -202,8 +206,10 @@ Each budget assumes the following.
   In ``rxv_top_func.sdc`` of ``final_4`` these are ``u_stream_delay.s1_data[52]``
   for ``clk_core``, ``u_pt_pipe.stage1_q[250]`` for ``clk_pt`` and
   ``u_reg_bridge.reg_rdata[15]`` for ``clk_reg``. ``rxv_top_shift.sdc`` is
-  resolved with the shift mode's own arrivals and takes
-  ``u_ctx_store.qp_valid[174]`` for ``clk_core``, and the same two others.
+  resolved with the shift mode's own arrivals. Every register is clocked in
+  both modes, so it takes the same three pins. This was seen on the placed
+  database of ``compact_4``, and the views of ``final_4`` have not been
+  written again.
 * Every input is driven by a ``BUFx4_ASAP7_75t_L``, and every port carries a
   5 fF load.
 * The minimum input and output delays are 0. Hold inside the block is
@@ -353,8 +359,10 @@ Neighbouring units
   banks, never for traffic on its own QP.
 * ``pt_out`` is ``pt_in`` two ``clk_pt`` edges later. The bus carries no valid
   bit, and the block does not read it.
-* ``reg_ack`` comes within 12 ``clk_reg`` cycles of ``reg_req`` while the core
-  domain is out of reset.
+* ``reg_ack`` comes within the bound of :doc:`interface` (section Registers).
+  From release 1.2 on, ``reg_req`` may stay high for any number of cycles after
+  ``reg_ack``. In releases 1.0 and 1.1 it must be low again by the second cycle
+  after ``reg_ack``, or the access is served a second time.
 
 Resets
 ------
@@ -390,17 +398,31 @@ The block has two modes, func and shift, with one hand-off SDC file for each.
    :widths: 10, 34, 12, 12, 32
 
    func, "``clk_core`` 1,000 ps, ``clk_pt`` 1,250 ps, ``clk_reg`` 5,000 ps", 0, 0, ``rxv_top_func.sdc``
-   shift, "10,000 ps each (100 MHz)", 1, 1, "``rxv_top_shift.sdc``, both held at 1 by case analysis"
+   shift, "10,000 ps each (100 MHz)", 1, 1, "``rxv_top_shift.sdc``, ``scan_mode`` held at 1, ``scan_en`` timed"
 
 In functional use both pins must be tied low. In shift mode both are high.
 ``scan_en`` makes every scan flop take its SI input and opens every clock gate
 through its test enable, and ``scan_mode`` holds the synchronized resets
-inactive. The flow's own shift timing leaves ``scan_en`` free instead, because
-an ASAP7 clock gate with its test enable held at 1 passes no edge in OpenSTA
-and hold behind it would then go unrepaired. That check (``make
-check-shift-hold``) met setup and hold at SS and FF on ``final_4`` (hold
-+13.3 ps at SS and +6.2 ps at FF), with all 9,338 scan flops clocked.
-Sign-off and the hand-off shift SDC hold both pins at 1.
+inactive.
+
+``rxv_top_shift.sdc`` holds only ``scan_mode`` at 1 by case analysis.
+``scan_en`` is left free and is timed as an input of every domain, 5,000 ps
+against each clock, because an ASAP7 clock gate (``ICGx1_ASAP7_75t_L``) with
+its test enable held at 1 passes no rising edge in OpenSTA. The flops behind
+the clock gates (the input register, the seven stream stages and the aligner's
+header record) would then have no clock, and neither would the scan ports of
+the chains that start or end on them. On the placed database of
+``compact_4`` these were 4,407 of the 9,435 scan flops and 24 of the 56 scan
+ports. The chip should time shift from this file as it stands and must not add
+case analysis on ``scan_en``. A path that launches on one clock and passes
+``scan_en`` or ``scan_mode`` into another domain is false, because the three
+trees differ by over 200 ps and no tester edge relates them. Each domain's
+registers therefore see the pin against their own clock only.
+
+The flow's own shift timing (``make check-shift-hold``) reads the same
+constraints. It met setup and hold at SS and FF on ``final_4`` (hold +13.3 ps
+at SS and +6.2 ps at FF), with all 9,338 scan flops clocked. Sign-off's shift
+mode holds both pins at 1.
 
 The chains are stitched once, after global placement, by location, with at most
 400 flops a chain. Each chain stays within one clock domain, so no lockup latch

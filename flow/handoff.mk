@@ -38,6 +38,7 @@ handoff-sdc: $(HANDOFF_OUT)/rxv_top_func.sdc $(HANDOFF_OUT)/rxv_top_shift.sdc
 
 handoff-check: $(HANDOFF_FILES) | handoff-source
 	CHECK_DIR=$(HANDOFF_OUT) CHECK_ODB=$(HANDOFF_ODB) CHECK_PINS=$(HANDOFF_PINS) \
+	CHECK_MACROS=$(HANDOFF_MACROS) CHECK_THREADS=$(HANDOFF_THREADS) \
 	  openroad -exit -no_init -no_splash -threads $(HANDOFF_THREADS) flow/scripts/check_views.tcl
 
 handoff-source:
@@ -72,8 +73,9 @@ $(HANDOFF_OUT)/rxv_top_%.lib: $(HANDOFF_OUT)/rxv_top.spef constraints/rxv_func.s
 $(HANDOFF_OUT)/rxv_top_func.sdc: $(HANDOFF_OUT)/rxv_top.spef constraints/rxv_func.sdc $(HANDOFF_CONSTRAINTS) $(HANDOFF_SCRIPT) | handoff-source
 	@$(call handoff_session,sdc_func,HANDOFF_VIEW=sdc HANDOFF_MODE=func HANDOFF_SDC=constraints/rxv_func.sdc,$@)
 
+# Shift as the flow times it, with scan_en free: held at 1, it stops every ASAP7 clock gate in OpenSTA.
 $(HANDOFF_OUT)/rxv_top_shift.sdc: $(HANDOFF_OUT)/rxv_top.spef constraints/rxv_shift.sdc $(HANDOFF_CONSTRAINTS) $(HANDOFF_SCRIPT) | handoff-source
-	@$(call handoff_session,sdc_shift,HANDOFF_VIEW=sdc HANDOFF_MODE=shift HANDOFF_SDC=constraints/rxv_shift.sdc SCAN_CASE=1,$@)
+	@$(call handoff_session,sdc_shift,HANDOFF_VIEW=sdc HANDOFF_MODE=shift HANDOFF_SDC=constraints/rxv_shift.sdc,$@)
 
 # PIN ORDER
 $(HANDOFF_OUT)/rxv_top_pins.txt: $(HANDOFF_PINS)
@@ -105,8 +107,8 @@ handoff_source.rxv_top_ss.lib = $(HANDOFF_ODB) and rxv_top.spef, func mode witho
 handoff_source.rxv_top_ff.lib = $(HANDOFF_ODB) and rxv_top.spef, func mode without input drivers, \
   FF $(call handoff_corner,$(HANDOFF_OUT)/rxv_top_ff.lib,voltage) V $(call handoff_corner,$(HANDOFF_OUT)/rxv_top_ff.lib,temperature) C
 handoff_source.rxv_top_func.sdc = $(HANDOFF_ODB) and rxv_top.spef, func mode, reference pins chosen at SS
-handoff_source.rxv_top_shift.sdc = $(HANDOFF_ODB) and rxv_top.spef, shift mode with scan_en and scan_mode at 1, \
-  reference pins chosen at SS
+handoff_source.rxv_top_shift.sdc = $(HANDOFF_ODB) and rxv_top.spef, shift mode with scan_mode at 1 \
+  and scan_en timed in each domain, reference pins chosen at SS
 handoff_source.rxv_top_pins.txt = $(HANDOFF_PINS)
 handoff_source.rxv_top_scan_chains.txt = $(HANDOFF_CHAINS), chain, clock, position from scan_in, flop
 
@@ -136,7 +138,9 @@ $(HANDOFF_OUT)/MANIFEST: $(addprefix $(HANDOFF_OUT)/,$(HANDOFF_VIEWS)) handoff-r
 # CHECK SELF-TEST
 # A small die with three ports and a folder of bad views. Every line of handoff_problems.txt must be
 # reported: among them a LEF 1 um too tall, a GDS that is text, a fast model as slow as the slow one,
-# a model written with an input driver, an SDC that sources a file and a MANIFEST with a stale size.
+# a model written with an input driver, an SDC that sources a file, a MANIFEST with a stale size and
+# a shift SDC that holds scan_en at 1, so that two of three scan flops behind a clock gate lose their
+# clock. The same netlist with scan_en free must then have every scan flop and port timed.
 HANDOFF_SELFTEST_OUT ?= build/handoff-selftest
 
 handoff-selftest:
@@ -148,20 +152,33 @@ handoff-selftest:
 	cp tests/cases/handoff_lib_driver.sdc $(HANDOFF_SELFTEST_OUT)/views/logs/lib_ss.sdc
 	cp tests/cases/handoff_lib_driver.sdc $(HANDOFF_SELFTEST_OUT)/views/logs/lib_ff.sdc
 	cp tests/cases/handoff_sources_file.sdc $(HANDOFF_SELFTEST_OUT)/views/rxv_top_func.sdc
+	cp tests/cases/shift_scan_en_held.sdc $(HANDOFF_SELFTEST_OUT)/views/rxv_top_shift.sdc
 	cp tests/cases/handoff_wrong_size.lef $(HANDOFF_SELFTEST_OUT)/views/rxv_top.gds
 	cp tests/cases/handoff_manifest.txt $(HANDOFF_SELFTEST_OUT)/views/MANIFEST
 	cp flow/pins/rxv_pins.txt $(HANDOFF_SELFTEST_OUT)/views/rxv_top_pins.txt
 	cp tests/cases/handoff_scan_chains_gap.txt $(HANDOFF_SELFTEST_OUT)/views/rxv_top_scan_chains.txt
-	touch $(HANDOFF_SELFTEST_OUT)/views/rxv_top.v
+	cp tests/cases/handoff_shift_gated.v $(HANDOFF_SELFTEST_OUT)/views/rxv_top.v
+	touch $(HANDOFF_SELFTEST_OUT)/views/rxv_top_pg.v
 	printf '*SPEF "IEEE 1481-1998"\n*DESIGN "rxv_top"\n*D_NET clk_core 0.1\n*END\n' > $(HANDOFF_SELFTEST_OUT)/views/rxv_top.spef
+	mkdir -p $(HANDOFF_SELFTEST_OUT)/shift_free
+	cp tests/cases/handoff_shift_gated.v $(HANDOFF_SELFTEST_OUT)/shift_free/rxv_top.v
+	cp tests/cases/handoff_shift_free.sdc $(HANDOFF_SELFTEST_OUT)/shift_free/rxv_top_shift.sdc
+	cp tests/cases/handoff_shift_chain.txt $(HANDOFF_SELFTEST_OUT)/shift_free/rxv_top_scan_chains.txt
 	CHECK_DIR=$(HANDOFF_SELFTEST_OUT)/views CHECK_DEF=tests/cases/handoff_die.def \
 	CHECK_LEFS=$(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef CHECK_PINS=flow/pins/rxv_pins.txt \
 	  openroad -exit -no_init -no_splash -threads 1 flow/scripts/check_views.tcl \
 	  > $(HANDOFF_SELFTEST_OUT)/check.log 2>&1; \
 	  status=$$?; log=$(HANDOFF_SELFTEST_OUT)/check.log; cat $$log; \
-	  missed=0; \
+	  failed=0; \
 	  while IFS= read -r expected; do \
-	    grep -qF -- "$$expected" $$log || { echo "not found: $$expected"; missed=$$((missed + 1)); }; \
+	    grep -qF -- "$$expected" $$log || { echo "not found: $$expected"; failed=1; }; \
 	  done < tests/cases/handoff_problems.txt; \
-	  if [ $$status -ne 0 ] && grep -q '^FAIL check-handoff' $$log && [ $$missed -eq 0 ]; \
-	  then echo "PASS handoff-selftest"; else echo "FAIL handoff-selftest"; exit 1; fi
+	  [ $$status -ne 0 ] && grep -q '^FAIL check-handoff' $$log || failed=1; \
+	CHECK_DIR=$(HANDOFF_SELFTEST_OUT)/shift_free \
+	  sta -no_init -no_splash -exit -threads 1 flow/scripts/check_shift_clocks.tcl > $(HANDOFF_SELFTEST_OUT)/shift_free.log 2>&1; \
+	  status=$$?; log=$(HANDOFF_SELFTEST_OUT)/shift_free.log; cat $$log; \
+	  for expected in 'scan flops 3 (3 in the chain order), with no clock 0' 'scan ports 2, untimed 0' 'done, 0 problems'; do \
+	    grep -qxF -- "shift-clocks $$expected" $$log || { echo "not found: shift-clocks $$expected"; failed=1; }; \
+	  done; \
+	  [ $$status -eq 0 ] || failed=1; \
+	  if [ $$failed -eq 0 ]; then echo "PASS handoff-selftest"; else echo "FAIL handoff-selftest"; exit 1; fi

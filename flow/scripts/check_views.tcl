@@ -351,10 +351,39 @@ foreach view {rxv_top_func.sdc rxv_top_shift.sdc} {
 }
 if {[dict exists $present rxv_top_shift.sdc]} {
   set text [contents $folder/rxv_top_shift.sdc]
-  foreach port {scan_en scan_mode} {
-    if {![regexp -line "^set_case_analysis 1 \\\[get_ports \\{$port\\}\\\]" $text]} {
-      problem rxv_top_shift.sdc "$port not held at 1"
+  if {![regexp -line {^set_case_analysis 1 \[get_ports \{scan_mode\}\]} $text]} {
+    problem rxv_top_shift.sdc "scan_mode not held at 1"
+  }
+  if {[regexp -line {^set_case_analysis \S+ \[get_ports \{?scan_en\}?\]} $text]} {
+    problem rxv_top_shift.sdc "scan_en held by case analysis, which stops the clock gates"
+  }
+}
+
+# CLOCKED SCAN FLOPS
+# The chip times shift from rxv_top.v and rxv_top_shift.sdc alone, so a separate OpenSTA session reads
+# just those with the SS Liberty and counts the scan flops and scan ports that no clock reaches.
+if {[dict exists $present rxv_top_shift.sdc]} {
+  set threads [expr {[info exists ::env(CHECK_THREADS)] ? $::env(CHECK_THREADS) : 1}]
+  set script [file join [file dirname [info script]] check_shift_clocks.tcl]
+  set status [catch {exec timeout 3600 sta -no_init -no_splash -exit -threads $threads $script 2>@1} output options]
+  set exit_code 0
+  if {$status} {
+    set exit_code [lindex [dict get $options -errorcode] end]
+    regsub {\n?child process exited abnormally$} $output {} output
+  }
+  set reported 0
+  set finished 0
+  foreach line [split $output \n] {
+    if {[regexp {^problem: rxv_top_shift.sdc: (.*)$} $line -> text]} {
+      problem rxv_top_shift.sdc $text
+      incr reported
+    } elseif {[regexp {^shift-clocks } $line]} {
+      puts $line
+      set finished [regexp {^shift-clocks done, } $line]
     }
+  }
+  if {!$reported && ($status || !$finished)} {
+    problem rxv_top_shift.sdc "clock check ended with status $exit_code and no result, last: [lindex [split [string trim $output] \n] end]"
   }
 }
 

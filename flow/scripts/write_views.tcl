@@ -104,7 +104,17 @@ switch $view {
     read_db $::env(HANDOFF_ODB)
     set ::clock_tree_built 1
     read_spef $::env(HANDOFF_SPEF)
+
+    # Shift is written as the flow times it. scan_en stays free, with each domain's budget from its
+    # own clock, because an ASAP7 clock gate with its test enable held at 1 passes no rising edge in
+    # OpenSTA and every flop behind it would go unclocked. Only scan_mode is held.
+    if {$mode eq "shift"} {
+      unset -nocomplain ::SCAN_CASE ::env(SCAN_CASE)
+    }
     read_sdc $::env(HANDOFF_SDC)
+    if {$mode eq "shift"} {
+      set_case_analysis 1 [get_ports scan_mode]
+    }
     write_sdc -no_timestamp $out/rxv_top_$mode.sdc
   }
 
