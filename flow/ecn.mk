@@ -11,14 +11,8 @@ ECN_ORFS     = $(RXV_ORFS) FLOW_VARIANT=ecn
 
 # PATCHED SOURCES
 # design.json of the copy names the patched files from the project's root, as sign-off reads it.
-$(ECN_DESIGN): $(ECN_PATCHES) design.json $(wildcard rtl/*.sv tb/*.sv)
-	rm -rf $(ECN_SRC)
-	mkdir -p $(ECN_SRC)
-	cp -r rtl tb design.json $(ECN_SRC)/
-	for patch in $(ECN_PATCHES); do patch -s -p1 -d $(ECN_SRC) --no-backup-if-mismatch < $$patch || exit 1; done
-	python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); prefix = sys.argv[2] + "/"; \
-	  d["files"] = [prefix + f for f in d["files"]]; d["bench"]["files"] = [prefix + f for f in d["bench"]["files"]]; \
-	  d["model"] = prefix + d["model"]; json.dump(d, open(sys.argv[3], "w"), indent=2)' $(ECN_SRC)/design.json $(ECN_SRC) $@
+$(ECN_DESIGN): $(ECN_PATCHES) design.json flow/scripts/patched_sources.sh $(wildcard rtl/*.sv tb/*.sv)
+	flow/scripts/patched_sources.sh $(ECN_SRC) $@ $(ECN_PATCHES)
 
 .PHONY: ecn-src ecn-synth
 ecn-src: $(ECN_DESIGN)
@@ -112,11 +106,21 @@ ecn-handoff:
 ecn-signoff-function: ecn-src
 	signoff run signoff/rxv_ecn.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff/rxv_ecn.function
 
+ECN_SIGNOFF := build/signoff/rxv_ecn
+
 ecn-signoff-full: ecn-src
-	signoff run signoff/rxv_ecn.toml -j $(SIGNOFF_CORES) --out build/signoff/rxv_ecn
+	signoff run signoff/rxv_ecn.toml -j $(SIGNOFF_CORES) --out $(ECN_SIGNOFF)
+
+# EQUIVALENCE POINTS BEYOND THE CRC TERMS
+# The pending row of the CRC terms keeps equiv's whole registers item open, so sign-off would also pass
+# over any other register that is undecided or differs. This reads every point that the run left
+# unproved and lets through only undecided registers that ecn-check-bdd proves.
+.PHONY: ecn-check-equiv-open
+ecn-check-equiv-open:
+	@python3 scripts/check_equiv_open.py $(ECN_SIGNOFF) --name rxv_ecn --registers '$(ECN_BDD_REGISTERS)'
 
 # The ECO to GDS, then its sign-off, the project's checks and its hand-off views.
-ECN_SIGNOFF_STEPS := ecn-checks ecn-signoff-full ecn-handoff
+ECN_SIGNOFF_STEPS := ecn-checks ecn-signoff-full ecn-check-equiv-open ecn-handoff
 
 ecn: ecn-finish
 	@passed=0; failed=0; \

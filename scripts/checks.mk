@@ -17,7 +17,7 @@ ASAP7_CELL_LEFS := $(ASAP7_HOME)/lef/asap7_tech_1x_201209.lef \
 checks: check-slvt check-scan-shift check-x-after-reset check-shift-hold
 checks-selftest: check-slvt-selftest check-scan-shift-selftest check-x-after-reset-selftest check-shift-hold-selftest \
   report-clock-tree-selftest report-hold-buffers-selftest report-power-groups-selftest report-port-hold-selftest eco-wires-selftest \
-  check-register-bdd-selftest
+  check-register-bdd-selftest check-equiv-open-selftest
 
 # SLVT SHARE
 SLVT_DB ?= $(call flow_database,6_final.odb 5_route.odb 4_cts.odb 3_place.odb 3_5_place_dp.odb)
@@ -175,3 +175,45 @@ check-register-bdd-selftest:
 	  && ! grep -q 'not proved: masked_q' $(CHECKS_BUILD)/register-bdd-bad.log \
 	  && grep -q '^FAIL check-register-bdd 1 of 2' $(CHECKS_BUILD)/register-bdd-bad.log; \
 	then echo "PASS check-register-bdd-selftest"; else echo "FAIL check-register-bdd-selftest"; exit 1; fi
+
+# EQUIVALENCE POINTS BEYOND THE CRC TERMS
+# The good case leaves the 64 CRC terms undecided and nothing else, as release 1.1's records give it,
+# and must pass. The scratch case is the output of a real equiv run of release 1.0's floorplan netlist
+# against the patched synthesis, report.json cut to the fields that the check reads. One more undecided
+# register, a CRC term that differs, that real output, a list cut short and a missing run must each fail.
+EQUIV_OPEN_OUT := $(CHECKS_BUILD)/equiv-open-selftest
+EQUIV_OPEN_GOOD ?= tests/cases/equiv_open_good
+EQUIV_OPEN_EXTRA ?= tests/cases/equiv_open_extra
+EQUIV_OPEN_DIFFERS ?= tests/cases/equiv_open_differs
+EQUIV_OPEN_SCRATCH ?= tests/cases/equiv_open_scratch
+
+.PHONY: check-equiv-open-selftest
+check-equiv-open-selftest:
+	@rm -rf $(EQUIV_OPEN_OUT)
+	@mkdir -p $(EQUIV_OPEN_OUT)/truncated/equiv
+	@cp $(EQUIV_OPEN_GOOD)/report.json $(EQUIV_OPEN_OUT)/truncated/
+	@head -n 60 $(EQUIV_OPEN_GOOD)/equiv/points.txt > $(EQUIV_OPEN_OUT)/truncated/equiv/points.txt
+	@run() { echo "--- $$1"; \
+	    python3 scripts/check_equiv_open.py $$2 --name rxv_ecn --registers '$(ECN_BDD_REGISTERS)' > $(EQUIV_OPEN_OUT)/$$1.log 2>&1; \
+	    echo $$? > $(EQUIV_OPEN_OUT)/$$1.status; cat $(EQUIV_OPEN_OUT)/$$1.log; }; \
+	  run good $(EQUIV_OPEN_GOOD); \
+	  run extra $(EQUIV_OPEN_EXTRA); \
+	  run differs $(EQUIV_OPEN_DIFFERS); \
+	  run scratch $(EQUIV_OPEN_SCRATCH); \
+	  run truncated $(EQUIV_OPEN_OUT)/truncated; \
+	  run missing $(EQUIV_OPEN_OUT)/missing; \
+	  failed() { [ "$$(cat $(EQUIV_OPEN_OUT)/$$1.status)" -ne 0 ] && grep -q "$$2" $(EQUIV_OPEN_OUT)/$$1.log && echo 1 || echo 0; }; \
+	  good=0; \
+	  if [ "$$(cat $(EQUIV_OPEN_OUT)/good.status)" -eq 0 ] \
+	    && grep -q '^PASS check-equiv-open 64 of 9388 registers undecided' $(EQUIV_OPEN_OUT)/good.log; then good=1; fi; \
+	  extra=$$(failed extra '^FAIL check-equiv-open 1 point not proved .* (u_icrc_check\.accumulator_q\[0\])$$'); \
+	  differs=$$(failed differs '^FAIL check-equiv-open 1 point not proved .* (u_icrc_check\.s2_term\[7\])$$'); \
+	  scratch=$$(failed scratch '^FAIL check-equiv-open 228 points not proved .*, failed items outputs$$'); \
+	  grep -q '^  undecided registers: 36, u_icrc_check\.accumulator_q\[0\],' $(EQUIV_OPEN_OUT)/scratch.log || scratch=0; \
+	  grep -q '^  only in the synthesised netlist: 50,' $(EQUIV_OPEN_OUT)/scratch.log || scratch=0; \
+	  truncated=$$(failed truncated 'counts 64 registers that are undecided, .* lists 60$$'); \
+	  missing=$$(failed missing '^FAIL check-equiv-open no sign-off report'); \
+	  echo "good case passed: $$good, other undecided register found: $$extra, differing CRC term found: $$differs," \
+	    "scratch run's points found: $$scratch, list cut short found: $$truncated, missing run found: $$missing"; \
+	  if [ $$good$$extra$$differs$$scratch$$truncated$$missing = 111111 ]; then echo "PASS check-equiv-open-selftest"; \
+	  else echo "FAIL check-equiv-open-selftest"; exit 1; fi
