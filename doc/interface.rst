@@ -25,6 +25,9 @@ Everything else is as in release 1.0, including the ports and their timing,
 the verdicts, the other descriptor fields and counters, the resets and the
 ``ID`` register.
 
+Release 1.2 has the ports and function of release 1.1 and serves exactly one
+access for each rise of ``reg_req`` (section Registers).
+
 Ports
 -----
 
@@ -172,6 +175,11 @@ The control outputs are ``tx_valid``, ``tx_seg_start``, ``tx_seg_end``,
 ``tx_seg_verdict``, ``desc_valid``, ``ctx_ready`` and ``reg_ack``. Each has a
 known value from the end of its domain's reset on.
 
+The cycle bounds in this note and the reset minimum lengths hold at the rated
+clocks. A clock may run slower. Each reset must then be held for at least four
+cycles of the slowest clock that it reaches, and the ``reg_ack`` bound needs
+``clk_core`` at least as fast as ``clk_reg``.
+
 Receive and validated streams
 -----------------------------
 
@@ -188,7 +196,8 @@ with ``tx_data``, ``tx_seg_start``, ``tx_seg_end`` and ``tx_seg_bytes`` equal
 to the input. ``tx_seg_verdict`` carries a verdict in each segment whose end
 flag is set and zero in the others. While ``tx_valid`` is low,
 ``tx_seg_start``, ``tx_seg_end`` and ``tx_seg_verdict`` are zero, and
-``tx_data`` and ``tx_seg_bytes`` hold the last beat sent. Bubbles keep their
+``tx_data`` and ``tx_seg_bytes`` hold the last beat sent. From a core reset or
+power-up until the first beat after it, their value is free. Bubbles keep their
 place, so the output has the input's gaps.
 
 Packet tracking
@@ -464,8 +473,15 @@ both high. ``ctx_ready`` then falls and rises again once the load is written.
 The static part (bits 127:0) is written in the first cycle with no lookup on
 its static bank (QP bit 0), and the hot part (bits 191:128) in the first
 cycle with no hot-state write-back on its hot bank (QP bits 1:0). The two
-writes do not wait for each other. Static bit 118 sets or clears the QP's valid
-bit, so a load with bit 118 clear removes the QP.
+writes do not wait for each other. A header-completing beat presented in cycle
+*t* makes its lookup in cycle *t* + 3, and a packet whose verdict is ``PASS`` or
+``GAP`` writes back in the cycle in which its last beat leaves on ``tx_*``.
+``ctx_ready`` is high again in the cycle after the later of the two writes,
+which is *A* + 2 when both banks are free (*A* is defined below). While
+``ctx_ready`` is low the offer on ``ctx_valid``, ``ctx_index`` and ``ctx_data``
+may change or be withdrawn, and a load takes the values at its accepting edge.
+Static bit 118 sets or clears the QP's valid bit, so a load with bit 118 clear
+removes the QP.
 
 .. list-table:: Context layout
    :header-rows: 1
@@ -485,7 +501,7 @@ bit, so a load with bit 118 clear removes the QP.
      - Region length in bytes
    * - 114:112
      - rights
-     - Bit 0 remote write, bit 1 remote read
+     - Bit 0 remote write, bit 1 remote read, bit 2 ignored
    * - 117:115
      - mtu_code
      - Path MTU code
@@ -503,7 +519,9 @@ bit, so a load with bit 118 clear removes the QP.
      - MSN
    * - 177:176
      - seq_state
-     - 0 idle, 1 SEND in progress, 2 WRITE in progress
+     - 0 idle, 1 SEND in progress, 2 WRITE in progress. 3 is in order for no
+       opcode, so every new packet gets ``OPCODE_ORDER`` until the QP is
+       loaded again
    * - 178
      - nak_outstanding
      - NAK-outstanding flag
@@ -521,7 +539,15 @@ ends with the accepting edge and *R* the first cycle after it in which
   later is judged against the loaded context, including every later change.
 * For a packet between the two the order is free. It gets ``CONTEXT_CHANGED``
   and changes nothing, or is judged against the old context with its change
-  then overwritten by the load, or is judged against the loaded context.
+  then overwritten by the load, or is judged against the loaded context. If its
+  QP is invalid in the old or the loaded context, it may get ``INVALID_QP`` in
+  place of ``CONTEXT_CHANGED``.
+
+A load sets the whole context, hot state included, and the hot state cannot be
+read back. On a QP with packets in flight a load therefore serves to remove the
+QP or to start it afresh, since the changes of packets in its window may be
+overwritten. A delivered packet's PSN advance can then be undone, and its
+retransmission would pass again.
 
 A load never waits for traffic on its own QP, only for a free cycle on its
 banks. At line rate no more than about 60% of cycles carry a header, so a load
@@ -538,10 +564,14 @@ Registers
 The register port is a four-phase handshake on ``clk_reg``. The requester
 raises ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` and holds
 them until ``reg_ack`` is high for one cycle. It then drops ``reg_req`` for at
-least one cycle. ``reg_ack`` comes within 12 ``clk_reg`` cycles of ``reg_req``
-while the core domain is out of reset. Reads of an unmapped address return
-zero, and writes to it and to read-only registers are ignored. Every access is
-acknowledged.
+least one cycle. ``reg_req`` may fall any number of cycles after ``reg_ack``,
+and an access starts only when ``reg_req`` rises. In releases 1.0 and 1.1,
+``reg_req`` must be low again by the second cycle after ``reg_ack``, or the
+access is served a second time. ``reg_ack`` comes within 12 ``clk_reg`` cycles,
+counted from the first ``clk_reg`` edge that samples ``reg_req`` high with both
+domains out of reset (*E0* + 2 or later of each reset, counted on ``clk_reg``).
+Reads of an unmapped address return zero, and writes to it and to read-only
+registers are ignored. Every access is acknowledged.
 
 .. list-table::
    :header-rows: 1
@@ -569,11 +599,14 @@ acknowledged.
      - Event counter *i*, 0 to 16 (0 to 15 in release 1.0), cleared by any
        write
 
-Counter 16 is at 0x0140, and the addresses from 0x0144 up are unmapped.
+Bits that the table does not list read as zero (``PARAMS`` bits 15:5,
+``STATUS`` bits 31:13 and 7:1). Counter 16 is at 0x0140, and the addresses
+from 0x0144 up are unmapped.
 Reads return the value in the core cycle when the request reaches the core
-domain. Counters are 32 bits and wrap. A write to a counter clears it. An
-event in the same core cycle as the clear is counted after it, so the counter
-then reads as that event's count.
+domain. Counters are 32 bits and wrap. A write to a counter clears it. The
+clear acts at one core edge, in the cycle when the write reaches the core
+domain. The counter's events before that edge are cleared and those from that
+edge on are counted, so no event is lost or counted twice.
 
 .. list-table:: Event counters
    :header-rows: 1
@@ -688,7 +721,9 @@ core domain is in reset waits until it leaves reset.
 A core reset clears the register side on ``clk_reg`` edges, so the register
 port counts its third edge and *E0* on ``clk_reg``. If the requester lets go of
 ``reg_req`` once either reset holds ``reg_ack`` low, the abandoned access is
-not served after the reset and gets no acknowledge.
+not served after the reset and gets no acknowledge. An abandoned write may
+already have cleared its counter, if the core side took it before the reset
+reached it.
 
 With ``scan_mode`` high the synchronized resets are held inactive.
 
