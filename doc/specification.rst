@@ -803,6 +803,11 @@ takes their skew. The derivative removes hold buffers at these causes:
   the first round's own extraction, since the first round routes again nets
   that it does not time (wires split on a pin), which took one endpoint of
   ``compact_release_1`` from +11.4 to +8.2 ps (``runs/compact_3.rst``).
+  On the layout with the register bridge mend both rounds lost setup on the
+  select net of 92 sinks ahead of ``desc_data`` (+13.4 to -43.3 ps,
+  ``runs/compact_4.rst``), so ``make compact`` now finishes the routed
+  database without them (``COMPACT_ECO_ROUNDS``, 0 by default) and the 10 ps
+  margin at FF is not met until they keep their setup.
 
 The largest cause left is the stream pipeline's hops from one stage to the
 next. Each stage has a clock gate of its own and the tree builds a subtree

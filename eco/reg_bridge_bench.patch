@@ -67,7 +67,7 @@ diff -ru a/tb/rxv_tb.sv b/tb/rxv_tb.sv
      if (phase == NORMAL && !reg_was_normal)
        reg_release_time = $realtime;
      reg_was_normal = phase == NORMAL;
-@@ -968,11 +995,28 @@
+@@ -968,13 +995,35 @@
              else
                finish_write(reg_active);
              reg_active.done = 1;
@@ -88,17 +88,26 @@ diff -ru a/tb/rxv_tb.sv b/tb/rxv_tb.sv
 +                reg_gap = reg_active.low_after + 1;
 +            end
 +            reg_active = null;
-           end
++          end
 +          else if (reg_held != null)
 +            fail($sformatf("second reg_ack for one rise of reg_req, %0d clk_reg cycles after the first (%s)",
 +                           reg_track.edge_count - reg_held.ack_edge, op_text(reg_held)));
-+          else if (phase == NORMAL && reg_dropped != null && reg_dropped.hold > 0)
-+            fail($sformatf("reg_ack after reg_req was low for %0d clk_reg cycles (%s)",
-+                           reg_track.edge_count - reg_drop_edge, op_text(reg_dropped)));
-           else if (phase == NORMAL)
-             fail("reg_ack with no request");
++          else if (phase == NORMAL) begin
++            // nested, since Verilator does not cut && short before a null handle
++            if (reg_dropped == null)
++              fail("reg_ack with no request");
++            else if (reg_dropped.hold > 0)
++              fail($sformatf("reg_ack after reg_req was low for %0d clk_reg cycles (%s)",
++                             reg_track.edge_count - reg_drop_edge, op_text(reg_dropped)));
++            else
++              fail("reg_ack with no request");
+           end
+-          else if (phase == NORMAL)
+-            fail("reg_ack with no request");
          end
-@@ -1005,22 +1049,37 @@
+         else if (phase == NORMAL) begin
+           if (reg_ack !== 1'b0)
+@@ -1005,22 +1054,37 @@
        reg_req = 0;
        reg_gap = 1;
      end
@@ -149,7 +158,7 @@ diff -ru a/tb/rxv_tb.sv b/tb/rxv_tb.sv
        reg_req = 0;
        reg_write = rng32();
        reg_addr = rng32();
-@@ -1794,6 +1853,95 @@
+@@ -1794,6 +1858,95 @@
      $display("- ECN_CE reads and clears under marked traffic checked");
    endtask
  
@@ -245,7 +254,7 @@ diff -ru a/tb/rxv_tb.sv b/tb/rxv_tb.sv
    // TESTS
    task automatic test_workload();
      int packets = 6000;
-@@ -2854,6 +3002,42 @@
+@@ -2854,6 +3007,42 @@
      drain();
    endtask
  
@@ -288,7 +297,7 @@ diff -ru a/tb/rxv_tb.sv b/tb/rxv_tb.sv
    // MAIN SEQUENCE
    initial begin
      for (int i = 0; i < HISTORY; i++) begin
-@@ -2879,10 +3063,14 @@
+@@ -2879,10 +3068,14 @@
        "b2b":       test_b2b();
        "loads":     test_loads();
        "queue":     test_queue();

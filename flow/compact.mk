@@ -41,7 +41,7 @@ COMPACT_STAGES := synth floorplan place-gp place cts route
 $(addprefix compact-,$(COMPACT_STAGES)): compact-src
 	$(COMPACT_FLOW) $(patsubst compact-%,%,$@)
 
-# POST-ROUTE ECO, TWO ROUNDS
+# POST-ROUTE ECO
 # Round 1 is release 1.0's ECO stage (flow/rxv.mk) on the routed database. Its route takes hold margin
 # back on nets that it routes again without repairing them: in compact_release_1 the wire of ctx_data[81],
 # split on a pin and routed again shorter, took u_ctx_store.held_static[81] from +11.4 to +8.2 ps at FF,
@@ -55,6 +55,22 @@ COMPACT_ROUND2 := $(COMPACT_ECO_RESULTS)/5_6_eco_round2.txt
 COMPACT_ECO_ENV = RXV_ECO_SPEF=$(COMPACT_ECO_RESULTS)/5_4_eco_in.spef RXV_ECO_SETUP_MARGIN=$(RXV_ECO_SETUP_MARGIN) \
   RXV_ECO_SLEW_MARGIN=$(RXV_ECO_SLEW_MARGIN)
 
+# Rounds of the post-route ECO: 0 finishes the routed database as it is, 2 runs both rounds. In
+# compact_4 round 1 took setup from +13.4 to -12.0 ps and round 2 to -43.3 ps, on a select net of 92
+# sinks ahead of desc_data that they routed again or buffered (runs/compact_4.rst), so the derivative
+# finishes its routed database until the rounds keep their setup.
+COMPACT_ECO_ROUNDS ?= 0
+
+ifeq ($(COMPACT_ECO_ROUNDS),0)
+compact-eco: compact-route
+	mkdir -p $(COMPACT_ECO_RESULTS) $(COMPACT_ECO_LOGS)
+	cp -p $(COMPACT_RESULTS)/5_route.odb $(COMPACT_RESULTS)/5_route.sdc $(COMPACT_ECO_RESULTS)/
+	echo "ECO: no round (COMPACT_ECO_ROUNDS=0), the routed database finished as it is" | tee $(COMPACT_ECO_RESULTS)/eco_rounds.txt
+
+compact-finish: compact-eco
+	$(COMPACT_ORFS) FLOW_VARIANT=eco do-finish
+	$(COMPACT_ORFS) FLOW_VARIANT=eco do-gds
+else
 compact-eco: compact-src
 	$(COMPACT_FLOW) eco
 	$(MAKE) --no-print-directory $(COMPACT_ROUND2)
@@ -78,6 +94,7 @@ $(COMPACT_ROUND2): $(COMPACT_ECO_RESULTS)/5_route.odb
 
 compact-finish: compact-eco
 	$(COMPACT_FLOW) finish
+endif
 
 compact-final-timing:
 	$(COMPACT_FLOW) final-timing

@@ -8,7 +8,9 @@ Layout of run `final_4` after routing and fill, with standard cells coloured by 
 
 Release 1.1 adds the ECN congestion mark: descriptor bit 89 (`ecn_ce`) is set for a packet whose IP ECN field is at Congestion Experienced, and event counter 16 (`ECN_CE`, 0x0140) counts the marked descriptors (`doc/interface.rst`, Release 1.1). It is built as an ECO on release 1.0's final database. The RTL and test change is a patch in `eco/` that make applies to a copy of the sources, so the RTL and scripts of release 1.0 stay as they are and `make signoff` still builds release 1.0. `make ecn` takes release 1.0's final database (building it when it is missing) through the ECO, its sign-off `signoff/rxv_ecn.toml`, the project's checks and the hand-off views. The figures of release 1.1 below come from the ECO run `ecn_10` and its sign-off `ecn_signoff_2` in a development build. The release run from one clean checkout of `3a225de` (`runs/ecn_release.rst`) built release 1.0 with `make signoff` (`SIGNOFF PASS rxv: 30 passed`, databases equal bit for bit to `release_1`'s) and then release 1.1 with `make ecn`, whose final database equals `ecn_10`'s bit for bit. Release 1.1 is not signed off: its sign-off ends `SIGNOFF OPEN`, since sign-off's equivalence check leaves the 64 CRC term registers of the ICRC checker undecided. That is a `tool:` row in `signoff/pending`, and the project's BDD proof `make ecn-check-bdd` stands in for those registers (see Open and known limits). Every other check passes, the comparison with the patched RTL included.
 
-Release 1.2 is the compact derivative `rxv_compact`: release 1.1's function on a die of 119.232 x 147.960 um (17,641.6 um2, 15% below release 1.0), laid out again from synthesis with a floorplan planned from the data flow, hold buffers cut at their causes and 552 spare cells for metal-only ECOs (`doc/specification.rst`, Release 1.2). `make compact COMPACT_RUN=NAME` builds it in `build/compact` from the patched sources: synthesis, floorplan, placement, scan, clock tree, route, post-route ECO, fill and GDS, the project's checks, `signoff run signoff/rxv_compact.toml`, the hand-off views in `build/handoff-compact` and the reports. Its settings are in `flow/compact/`, and `make release-guard` shows that every file that releases 1.0 and 1.1 build from is as at `3a225de` or listed with its reason in `flow/release_accepted.txt`; the one of those that their databases depend on, `flow/stages/eco_hold.tcl`, was run again for release 1.0's ECO and gave its database bit for bit (`runs/compact_3.rst`). The development build `compact_3` (scripts of `ac043d9`) and its sign-off `compact_signoff_3` ended `SIGNOFF PASS rxv_compact: 29 passed`, at 92.15 mW against the power goal of 92.25 mW, and wrote the `rxv_compact` rows of `runs/signoff.csv`. The release run `compact_release_1`, from one clean clone of `b7987e8` with an empty build folder (`runs/compact_3.rst`), ended its whole sign-off and `--release` with `SIGNOFF PASS rxv_compact: 30 passed`, but it is not a release: one FF endpoint has +8.2 ps of hold, under the flow's 10 ps margin that release 1.2 must keep, and its project check of shift timing could not run in a clean checkout. Both are fixed in the head commit (a second ECO round, and the derivative's macro list for that check), and the next release run is still to be made. Two builds of one commit at the same thread count also gave different databases from the tree stage on, with a cause not yet traced (see Open and known limits).
+Release 1.2 is the compact derivative `rxv_compact`: release 1.1's function on a die of 119.232 x 147.960 um (17,641.6 um2, 15% below release 1.0), laid out again from synthesis with a floorplan planned from the data flow, hold buffers cut at their causes and 552 spare cells for metal-only ECOs (`doc/specification.rst`, Release 1.2). It is the first release with the register bridge mend (`eco/reg_bridge_rtl.patch`): an access starts only when `reg_req` rises, so a request held past `reg_ack` is no longer served a second time (`doc/interface.rst`, Registers). Releases 1.0 and 1.1, already handed off, keep that bug, and their requester must drop `reg_req` by the second cycle after `reg_ack`. `make compact COMPACT_RUN=NAME` builds release 1.2 in `build/compact` from its patched sources (`make compact-src`): synthesis, floorplan, placement, scan, clock tree, route, fill and GDS, the project's checks, `signoff run signoff/rxv_compact.toml`, the hand-off views in `build/handoff-compact` and the reports. Its settings are in `flow/compact/`. The post-route ECO rounds of `compact_3` are kept behind `COMPACT_ECO_ROUNDS=2`, since on the layout with the mend (`compact_4`) they took setup from +13.4 to -43.3 ps (`runs/compact_4.rst`). `make release-guard` shows that every file that releases 1.0 and 1.1 build from is as at `3a225de` or listed with its reason in `flow/release_accepted.txt`.
+
+Release 1.2 is not signed off yet. Its latest development build, `compact_5` (the routed database of `compact_4`, finished without ECO, scripts of the head commit), is described in `runs/compact_4.rst` with its sign-off `compact_signoff_5`, and what stays open is listed under Open and known limits. The earlier development build `compact_3` and its release run `compact_release_1` (`runs/compact_3.rst`) were built without the mend.
 
 Release 1.0 was built by `make signoff` from a clean checkout with an empty build folder at commit `a393798`. Its whole `signoff` run on that GDS, `signoff_4`, ended `SIGNOFF PASS rxv: 30 passed` (frozen, antenna, rebuilt and levels not applicable). `signoff run --release` on the same GDS, `release_1`, ended `SIGNOFF PASS` with nothing open. `signoff/pending` holds no row for release 1.0. The outline is held to the locked goal of 20,856 um2. Both latencies are unchanged: a beat leaves 8 cycles after it enters (9 allowed), and the static context is read in one cycle with the bank select. The figures rest on the macros' typical-only timing views and on the kit's and the requirements' macro power, so they are estimates. `runs/signoff_4.rst` is the record of release 1.0, `runs/eco_7.rst` that of its post-route ECO, and `runs/ecn_9.rst` and `runs/ecn_10.rst` those of release 1.1.
 
@@ -16,29 +18,29 @@ The RTL of release 1.0 is frozen (`doc/specification.rst`, RTL freeze), and rele
 
 ## Targets and results
 
-Release 1.0 figures are from the build of `a393798` (runs `route_5`, `eco_8`, `final_4`, `signoff_4`, `release_1`). Release 1.1 figures are from the ECO run `ecn_10` on the final database of `final_4` and its sign-off run `ecn_signoff_2`, made with the scripts of `abac8ef` in a development build. The release build of `3a225de` (`ecn_11`, `ecn_release_1`) gave the same final database bit for bit. Release 1.2 figures are from the development build `compact_3` (scripts of `ac043d9`) and its sign-off `compact_signoff_3`; the release run `compact_release_1` (`b7987e8`) differs from them and is given in `runs/compact_3.rst` (setup +19.0 ps at SS, hold +8.2 ps at FF, 92.12 mW, drop 2.42%).
+Release 1.0 figures are from the build of `a393798` (runs `route_5`, `eco_8`, `final_4`, `signoff_4`, `release_1`). Release 1.1 figures are from the ECO run `ecn_10` on the final database of `final_4` and its sign-off run `ecn_signoff_2`, made with the scripts of `abac8ef` in a development build. The release build of `3a225de` (`ecn_11`, `ecn_release_1`) gave the same final database bit for bit. Release 1.2 figures are from the development build `compact_5` (the routed database of `compact_4` finished without ECO) and its sign-off `compact_signoff_5`, the first layout with the register bridge mend (`runs/compact_4.rst`). It is not a release. `compact_3` and its release run, without the mend, are given in `runs/compact_3.rst`.
 
 | Target | Limit | Release 1.0 | Release 1.1 | Release 1.2 | Run |
 |---|---|---|---|---|---|
-| Die | 1.0 and 1.1: at most 20,856 um2; 1.2: at most 17,700 um2 | 129.60 x 160.92 um (20,855.2 um2) | the same, frozen | 119.232 x 147.960 um (17,641.6 um2) | `release_1`, `ecn_signoff_2`, `compact_signoff_3` |
-| Utilization | 1.0: 52% at floorplan; 1.2: 62% | 52.1% at floorplan | 57% routed (7,244 um2 of cells, 3,933 um2 of macros in 19,619 um2) | 62.1% at floorplan, 67.2% routed (7,161 um2 of cells, 3,933 um2 of macros in 16,506 um2) | `final_4`, `ecn_signoff_2`, `compact_signoff_3` |
-| Cells | about 50,000 instances | 39,925 synthesized, 49,885 placed | 40,247 synthesized, 50,387 placed | 40,247 synthesized, 47,999 placed | the same |
-| Hold buffers | 1.2: at most 4,500 | 6,048 | 6,106 | 3,414 (2,678 at the tree, 260 at global route, 476 in the ECO) | `make report-hold-buffers` on `final_4`, `ecn_10`, `compact_3` |
-| Spare cells | 1.2: about 1% of instances | none | none | 552 in 46 clusters, every point within 14.7 um of one | `make check-spares` on `compact_3` |
-| Setup WNS, func SS / TT / FF | 1.0 GHz at SS, 0.63 V, 100 C | +23.1 / +114.1 / +157.7 ps | +13.4 / +115.2 / +157.2 ps | +24.2 / +131.8 / +190.8 ps | `release_1`, `ecn_signoff_2`, `compact_signoff_3` |
-| Setup WNS, shift SS / TT / FF | 100 MHz | +813.7 / +872.1 / +904.0 ps | +812.0 / +871.3 / +903.8 ps | +805.1 / +864.1 / +896.8 ps | the same |
-| Hold WNS, SS / TT / FF, both modes | no violation | +13.3 / +13.3 / +6.2 ps | +18.0 / +17.0 / +9.9 ps | +27.4 / +19.4 / +11.0 ps | the same |
-| Hold margin at FF | 1.2: no endpoint under the flow's 10 ps | 27 endpoints under it | 3 under it | none under it (worst +11.0 ps) | the same |
+| Die | 1.0 and 1.1: at most 20,856 um2; 1.2: at most 17,700 um2 | 129.60 x 160.92 um (20,855.2 um2) | the same, frozen | 119.232 x 147.960 um (17,641.6 um2) | `release_1`, `ecn_signoff_2`, `compact_signoff_5` |
+| Utilization | 1.0: 52% at floorplan; 1.2: 62% | 52.1% at floorplan | 57% routed (7,244 um2 of cells, 3,933 um2 of macros in 19,619 um2) | 62.1% at floorplan, 66.8% routed (7,097 um2 of cells, 3,933 um2 of macros in 16,506 um2) | `final_4`, `ecn_signoff_2`, `compact_signoff_5` |
+| Cells | about 50,000 instances | 39,925 synthesized, 49,885 placed | 40,247 synthesized, 50,387 placed | 40,433 synthesized, 47,108 standard cells in the final database | the same, and `make check-slvt` on `compact_5` |
+| Hold buffers | 1.2: at most 4,500 | 6,048 | 6,106 | 2,255 (2,172 at the tree, 83 at global route, no ECO) | `make report-hold-buffers` on `final_4` and `ecn_10`; the flow logs of `compact_4` |
+| Spare cells | 1.2: about 1% of instances | none | none | 552 in 46 clusters, every point within 14.59 um of one | `make check-spares` on `compact_5` |
+| Setup WNS, func SS / TT / FF | 1.0 GHz at SS, 0.63 V, 100 C | +23.1 / +114.1 / +157.7 ps | +13.4 / +115.2 / +157.2 ps | +13.4 / +103.2 / +149.5 ps | `release_1`, `ecn_signoff_2`, `compact_signoff_5` |
+| Setup WNS, shift SS / TT / FF | 100 MHz | +813.7 / +872.1 / +904.0 ps | +812.0 / +871.3 / +903.8 ps | +796.4 / +860.4 / +896.0 ps | the same |
+| Hold WNS, SS / TT / FF, both modes | no violation | +13.3 / +13.3 / +6.2 ps | +18.0 / +17.0 / +9.9 ps | +21.2 / +13.2 / +3.9 ps | the same |
+| Hold margin at FF | 1.2: no endpoint under the flow's 10 ps | 27 endpoints under it | 3 under it | not met (worst +3.9 ps, `ctx_data[140]` into `u_ctx_store.held_hot[12]`) | the same |
 | Slew and capacitance | Liberty's and the SDC's limits | 0 pins over | 0 pins over | 0 pins over | the same |
-| Power on the workload | 1.2: at most 92.25 mW | 92.1 mW | 92.2 mW | 92.15 mW | the same (estimates, typical-only macro views) |
-| Static IR drop | 3% per rail | 2.20% | 2.20% | 2.42% VDD, 1.96% VSS (12 bumps of each rail) | the same (estimates) |
-| Wire length | | 414,117 um | 429,616 um | 402,147 um | the same |
+| Power on the workload | 1.2: at most 92.25 mW | 92.1 mW | 92.2 mW | 92.05 mW | the same (estimates, typical-only macro views) |
+| Static IR drop | 3% per rail | 2.20% | 2.20% | 2.41% VDD, 2.01% VSS (12 bumps of each rail) | the same (estimates) |
+| Wire length | | 414,117 um | 429,616 um | 397,318 um | the same |
 | Throughput, latency | 64 bytes and one header a cycle; 9 cycles at most | 64 bytes, 1 descriptor a cycle; 8 cycles | the same | the same | bench `test=workload` |
-| SLVT share | 32% of cells at most | 2.91% | 3.08% | 2.99% | `make check-slvt` |
-| DRC | no class beyond a stock block's | 0 judged markers | 0 judged markers | 0 judged markers | `release_1`, `ecn_signoff_2`, `compact_signoff_2` |
-| Scan chains | at most 400 flops, one domain each | 28 chains, 9,338 flops | 28 chains, 9,388 flops | 28 chains, 9,434 flops (46 spare flops) | `make check-scan-shift` |
+| SLVT share | 32% of cells at most | 2.91% | 3.08% | 3.30% | `make check-slvt` |
+| DRC | no class beyond a stock block's | 0 judged markers | 0 judged markers | 0 judged markers | `release_1`, `ecn_signoff_2`, `compact_signoff_5` |
+| Scan chains | at most 400 flops, one domain each | 28 chains, 9,338 flops | 28 chains, 9,388 flops | 28 chains, 9,435 flops (46 spare flops) | `make check-scan-shift` |
 | Equivalence | the netlist proves against its synthesis | passed | no register differs; 64 CRC term registers undecided (open, `tool:` row), proved by `make ecn-check-bdd` | passed, against its own synthesis | the same |
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 30 passed | SIGNOFF OPEN (the tool row) | SIGNOFF PASS, 30 passed; the release run's `--release` SIGNOFF PASS too, but with one FF endpoint under the 10 ps margin | `compact_signoff_3`, `compact_release_signoff_1` |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 30 passed | SIGNOFF OPEN (the tool row) | SIGNOFF FAIL, 28 passed, failed: gatesim, on a bench fault since mended (gatesim alone on the mended bench: see `runs/compact_4.rst`) | `release_1`, `ecn_signoff_2`, `compact_signoff_5` |
 | ECO, frozen | 1.1: placement, pins, pin order, outline kept | | kept; cells moved 0, added 895, nets rerouted 2,180 | | `ecn_signoff_2` |
 
 Runs are recorded in `runs/runs.rst`, with the records `runs/signoff_4.rst` (release 1.0), `runs/ecn_9.rst` and `runs/ecn_10.rst` (the ECO) and `runs/ecn_release.rst` (the release run of both). `runs/signoff.csv` holds the figures that `signoff run --record` wrote: the `rxv` rows on the GDS of `final_4`, the `rxv_ecn` rows on that of `ecn_10` (`ecn_signoff_2`) and the `rxv_compact` rows on that of `compact_3` (`compact_signoff_3`). The records of release 1.2 are `runs/compact_trials.rst`, `runs/compact_1.rst` and `runs/compact_3.rst`.
@@ -51,15 +53,15 @@ The ECO's cells in run `ecn_10`: counter 16 and the new read select beside the e
 
 Release 1.2 is open. These are its items:
 
-- No release yet: the release run `compact_release_1` (`b7987e8`) passed its whole sign-off and `--release`, but `ctx_data[81]` into `u_ctx_store.held_static[81]` has +8.2 ps of hold at FF, under the 10 ps margin. The ECO did not repair it at +11.4 ps on its own extraction, and routing the net again, as one whose wire was split on a pin, took 3.2 ps from it. The head commit adds a second ECO round on round 1's own extraction (`flow/compact.mk`); run on a copy of that release run's ECO result only, it added 16 hold buffers and the flow's timing then read +11.5 ps at FF (`runs/compact_3.rst`); it has not run in a build from synthesis or been signed off.
-- In the same release run, `make compact`'s step `compact-checks` failed: `check-shift-hold` read release 1.0's macro list, which a clean checkout does not have. The head commit gives it the derivative's. Run afterwards on the release run's routed database, the check passed at SS and FF.
-- Two builds of one commit at 12 threads (`compact_3` and `compact_release_1`) agree bit for bit up to placement, but their tree stage databases differ in the order of one net's pins and of the supply nets' connections, so that their routes and figures differ (FF hold +11.0 against +8.2 ps). The cause is not traced, so a development build does not foretell the release build exactly.
-- Power has 0.10 to 0.13 mW of margin (92.146 and 92.124 mW against 92.25 mW), so a repair that adds a few hundred hold buffers would break the goal.
-- The stream pipeline's hops from stage to stage carry most of the hold buffers left (2,025 register-input buffers at the tree stage of `compact_3`), since each stage's clock gate has a subtree of its own.
-- The IR drop keeps 0.58 points of the 3% on release 1.0's bump map assumed on the new outline. The chip's real bump offset must be checked.
-- Release 1.1's `tool:` row was tried again with sign-off 1.6d (`ecn_equiv_retry`): the same 64 registers stay undecided.
+- Not signed off: `compact_signoff_5` on `compact_5` ended `SIGNOFF FAIL rxv_compact: 28 passed; failed: gatesim`. Every gate-level run stopped at a null handle in the new bench code, which Verilator reaches when `reg_ack` starts high in the all-ones run; the bench patch now nests that test. The `gatesim` check run alone on the mended bench is given in `runs/compact_4.rst`, and no whole sign-off has run on it yet.
+- Shift hold with `scan_en` free: `make check-shift-hold` on `compact_5` fails, -22.1 ps at SS and -20.1 ps at FF, at the SE pins of 8 scan flops of `u_ctx_store.held_hot` fed from `scan_en`. Sign-off's shift mode holds `scan_en` at 1 and does not time these paths, but the hand-off shift SDC now does. In `compact_3` the post-route ECO repaired hold in shift with `scan_en` free.
+- Post-route ECO: on `compact_4` round 1 took setup from +13.4 to -12.0 ps and round 2 to -43.3 ps, both on a select net of 92 sinks ahead of `desc_data` with about 170 ps of wire to its far sinks (`runs/compact_4.rst`). Until the rounds keep their setup, `make compact` finishes the routed database without them, so the FF hold margin of 10 ps is not met (worst +3.9 ps).
+- Two builds of one commit at 12 threads (`compact_3` and `compact_release_1`) agree bit for bit up to placement, but their tree stage databases differ in the order of one net's pins and of the supply nets' connections, so that their routes and figures differ. The cause is not traced, so a development build does not foretell the release build exactly.
+- Power has 0.20 mW of margin (92.05 mW against 92.25 mW).
+- The IR drop keeps 0.59 points of the 3% on release 1.0's bump map assumed on the new outline. The chip's real bump offset must be checked.
+- The hand-off shift SDC with `scan_en` free was checked on the placed database of `compact_4` and on the final database of `compact_5` (`runs/compact_4.rst`), not on release 1.0's or 1.1's views, which were handed off with `scan_en` held at 1.
 
-Release 1.0 has nothing open in sign-off. Release 1.1 is not signed off: `signoff run signoff/rxv_ecn.toml` ends `SIGNOFF OPEN` (`ecn_signoff_2`), and `--release`, which allows nothing open, ends `SIGNOFF FAIL rxv_ecn: 30 passed; failed: equiv` (`ecn_release_1`). Its equivalence check finds no register that differs from the patched synthesis, but leaves the 64 CRC term registers `u_icrc_check.s2_term` undecided: the patched synthesis builds their XOR trees differently from release 1.0's, and the check's ABC run stops at a fixed bound of 50,000 conflicts, which `patience` does not raise. That is the `tool:` row of `signoff/pending`. The project's `make ecn-check-bdd` (`scripts/check_register_bdd.py`, part of `make ecn-checks`) stands in for those 64 registers only: it collapses each register's miter of final netlist and patched synthesis to a BDD, which must be the constant 0, and all 64 are. Sign-off's comparison with the patched RTL passes. These are known and listed in the records:
+Release 1.0 has nothing open in sign-off. Release 1.1 is not signed off: `signoff run signoff/rxv_ecn.toml` ends `SIGNOFF OPEN` (`ecn_signoff_2`), and `--release`, which allows nothing open, ends `SIGNOFF FAIL rxv_ecn: 30 passed; failed: equiv` (`ecn_release_1`). Its equivalence check finds no register that differs from the patched synthesis, but leaves the 64 CRC term registers `u_icrc_check.s2_term` undecided: the patched synthesis builds their XOR trees differently from release 1.0's, and the check's ABC run stops at a fixed bound of 50,000 conflicts, which `patience` does not raise. That is the `tool:` row of `signoff/pending`. The project's `make ecn-check-bdd` (`scripts/check_register_bdd.py`, part of `make ecn-checks`) stands in for those 64 registers only: it collapses each register's miter of final netlist and patched synthesis to a BDD, which must be the constant 0, and all 64 are. Since the row keeps the whole registers item of `equiv` open, `make ecn-check-equiv-open`, a step of `make ecn` after the sign-off, reads the run's list of unproved points and fails on any register outside those 64 that is undecided, differs or has no partner. It has run on its self-test cases and on a scratch run of release 1.0's netlist against the patched synthesis, not yet on a release 1.1 sign-off, since this machine holds no release 1.1 build. For the same reason the `tool:` row was last tried with sign-off 1.6d in `ecn_equiv_retry` (`runs/compact_3.rst`), and not again. Sign-off's comparison with the patched RTL passes. These are known and listed in the records:
 
 - Release 1.1's ECO finds the logic to copy by simulation signatures (`flow/scripts/eco_patch.py`). Since `ecn_10` it proves each routed net that it reuses by SAT, and it refuted 5 of 534 there, which had made two bits of `read_data_q` wrong in `ecn_9`. Endpoints that the signatures judge unchanged are not proved by the script; sign-off's equivalence check proves them.
 - Hold at FF: release 1.0 has 27 endpoints under the flow's 10 ps margin. In release 1.1, whose second repair round works on its own extraction, 3 remain, all between registers of the stream delay (worst +9.9 ps), because that round's route took a tenth of a ps back. No third round was run.
@@ -80,7 +82,7 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs `signoff run signoff/rxv.toml --only lock,design,bench,coverage,mutants`, `signoff run signoff/rxv_ecn.toml --only lock,design,bench` and `signoff run signoff/rxv_compact.toml --only lock,design` on the patched sources, the bench with macro access probes, the withdrawn-macro guard on a planted reference, the compact derivative's flow through global placement with its floorplan and scan check and `signoff run --early` on its placed database, the release guard and its self-test, the four-state reset simulation, and the self-tests of the project's own checks and of the hand-off view check. The derivative's flow through global placement takes the place of release 1.0's, to keep CI near 20 minutes, and the release guard holds the files that releases 1.0 and 1.1 build from. Other targets:
+It runs `signoff run signoff/rxv.toml --only lock,design,bench,coverage,mutants`, `signoff run signoff/rxv_ecn.toml --only lock,design,bench` and `signoff run signoff/rxv_compact.toml --only lock,design,bench` on the patched sources, the bench with macro access probes, the withdrawn-macro guard on a planted reference, the compact derivative's flow through global placement with its floorplan and scan check and `signoff run --early` on its placed database, the release guard and its self-test, the four-state reset simulation, and the self-tests of the project's own checks and of the hand-off view check. The derivative's flow through global placement takes the place of release 1.0's, to keep CI near 20 minutes, and the release guard holds the files that releases 1.0 and 1.1 build from. Other targets:
 
 | Target | What it does |
 |---|---|
@@ -94,10 +96,11 @@ It runs `signoff run signoff/rxv.toml --only lock,design,bench,coverage,mutants`
 | `make reports` | ECO wires, clock insertion and skew, hold buffers by endpoint, power by group and hold at the ports |
 | `make power-sources` | the feed points under the assumed bump pads, `signoff/rxv.power.toml` |
 | `make signoff` | the full flow to GDS, the project's checks, a whole `signoff` run, the hand-off views and the reports (release 1.0) |
-| `make ecn` | release 1.1: the patched sources, their synthesis, the ECO on release 1.0's final database (built when missing), fill and GDS, the project's checks, `signoff run signoff/rxv_ecn.toml` and the hand-off views in `build/handoff-ecn` |
+| `make ecn` | release 1.1: the patched sources, their synthesis, the ECO on release 1.0's final database (built when missing), fill and GDS, the project's checks, `signoff run signoff/rxv_ecn.toml`, `make ecn-check-equiv-open` on that run and the hand-off views in `build/handoff-ecn` |
+| `make ecn-check-equiv-open` | reads every point that equiv left unproved in release 1.1's sign-off run (`report.json` and `equiv/points.txt` in `build/signoff/rxv_ecn`) and fails on any but the undecided CRC term registers `u_icrc_check.s2_term*`, which `make ecn-check-bdd` proves: another undecided, differing or unmatched register, a register without a partner, a failed item other than registers, or an output that is missing or cut short |
 | `make ecn-signoff-function` | lock, design and bench of release 1.1's configuration (in CI) |
 | `make ecn-checks` | the project's checks on release 1.1's database: SLVT share, scan shift, four-state reset on the patched RTL, shift hold, and `make ecn-check-bdd`, the BDD proof of the 64 CRC term registers that sign-off leaves undecided |
-| `make compact COMPACT_RUN=NAME` | release 1.2: the patched sources, synthesis and the whole flow of the compact derivative in `build/compact`, the floorplan check, the project's checks, `signoff run signoff/rxv_compact.toml`, the hand-off views in `build/handoff-compact` (the MANIFEST names the run) and the reports |
+| `make compact COMPACT_RUN=NAME` | release 1.2: the patched sources (`make compact-src`: release 1.1's patches and the register bridge mend in `build/compact-src`), synthesis and the whole flow of the compact derivative in `build/compact`, the floorplan check, the project's checks, `signoff run signoff/rxv_compact.toml`, the hand-off views in `build/handoff-compact` (the MANIFEST names the run) and the reports |
 | `make compact-synth` ... `compact-finish` | the derivative's flow stages, as `make synth` ... `finish` for release 1.0 |
 | `make compact-checks` | SLVT share, scan shift, four-state reset, shift hold and `make check-spares` on the derivative's final database |
 | `make compact-signoff-record`, `compact-signoff-release` | the derivative's whole sign-off with `--record`, and with `--release` in `build/signoff/rxv_compact.release` |
@@ -108,7 +111,7 @@ It runs `signoff run signoff/rxv.toml --only lock,design,bench,coverage,mutants`
 
 ## Project's own checks
 
-`signoff` does not trace scan chains, time shift with `scan_en` free, simulate four-state reset behaviour or count SLVT cells, so short scripts in `scripts/` do. Its bench may not reach inside the block, so `make bench-macros` counts the macros' accesses against the reference model in a build of its own. The reports of the final database (`make reports`) are scripts of the project too: clock insertion and skew, hold buffers by endpoint, power by group from sign-off's power table, hold at the ports from its timing tables, and the nets whose wires the ECO changed. The four-state simulation runs Icarus on the RTL as elaborated by `read_slang`, because Icarus 13 cannot read some of the RTL's SystemVerilog. Each check has a self-test that must see it fail on a bad input from `tests/cases/`.
+`signoff` does not trace scan chains, time shift with `scan_en` free, simulate four-state reset behaviour or count SLVT cells, so short scripts in `scripts/` do. Its bench may not reach inside the block, so `make bench-macros` counts the macros' accesses against the reference model in a build of its own. The reports of the final database (`make reports`) are scripts of the project too: clock insertion and skew, hold buffers by endpoint, power by group from sign-off's power table, hold at the ports from its timing tables, and the nets whose wires the ECO changed. The hand-off view check times the handed-off netlist with its shift SDC in OpenSTA and fails on a scan flop without a clock, and `make ecn-check-equiv-open` holds release 1.1's open equivalence row to the 64 CRC term registers. The four-state simulation runs Icarus on the RTL as elaborated by `read_slang`, because Icarus 13 cannot read some of the RTL's SystemVerilog. Each check has a self-test that must see it fail on a bad input from `tests/cases/`.
 
 ## Layout of the repository
 
@@ -121,7 +124,7 @@ It runs `signoff run signoff/rxv.toml --only lock,design,bench,coverage,mutants`
 | `flow/` | ORFS configuration, hooks, pin table and technology set-up; `flow/compact/` those of release 1.2 |
 | `signoff/` | `signoff` configurations of releases 1.0, 1.1 and 1.2, locked limits and open items |
 | `scripts/` | the project's own checks |
-| `eco/` | the RTL and bench patches of release 1.1 |
+| `eco/` | the RTL and bench patches of release 1.1 (`ecn_*`) and of the register bridge mend of release 1.2 (`reg_bridge_*`) |
 | `doc/` | specification, interface, design review, models |
 | `runs/` | run table, records and layout picture |
 | `tests/` | test inputs and planted faults (`cases/`) |
