@@ -329,7 +329,10 @@ drop on time or one cycle late passed. With the mend all 12 runs pass. The
 patch also splits the requester's launch condition into two nested ``if``
 statements, because Verilator 5.046 compiled the single condition without its
 ``reg_active == null`` term, so a queued access could replace one still in
-flight. No earlier run queues an access while another is in flight.
+flight. No earlier run queues an access while another is in flight. For the
+same reason the patch tests the handle of the last dropped access in a nested
+``if``: gate-level simulation with every flop starting at 1 has ``reg_ack``
+high before any request, and the single condition read a null handle there.
 
 What is new besides is the layout, and the checks follow it:
 

@@ -184,3 +184,16 @@ slew 0.318 ns of 0.32 at FF). The drop is 2.41% on VDD (at ``u_hot_b3``) and
 2.01% on VSS, and power is 92.05 mW on the workload at TT, against the goal of
 92.25 mW. DRC, LVS, equivalence against its own synthesis, the comparison with
 the RTL, coverage, mutants and crossings passed.
+
+.. image:: compact_5_units.png
+   :width: 480
+   :alt: final layout of compact_5 with standard cells coloured by unit
+
+.. image:: compact_4_congestion.png
+   :width: 400
+   :alt: routing congestion of compact_4's global route
+
+The descriptor queue (magenta) sits by its pins at the south end of the east
+edge, and the checker (orange) fills the middle of the stream band. The global
+route of ``compact_4``, which ``compact_5`` keeps, had no overflow and is
+fullest in the middle of the stream band.

@@ -402,10 +402,36 @@ layout-image``).
      - 0
      - 0 judged
      - SIGNOFF PASS, 30 passed; 92.12 mW
+   * - ``compact_4``
+     - final, from synthesis, with the register bridge mend; both ECO rounds
+     - -43.3
+     - 0
+     - +9.4 (FF, round 1's own extraction)
+     - 0
+     - 0
+     - stopped at the final timing: the ECO rounds lost setup on a 92-sink select net
+   * - ``compact_5``
+     - ``compact_4``'s route finished without ECO
+     - +13.4
+     - 0
+     - +3.9 (FF), +21.2 (SS)
+     - 0
+     - 0
+     - 2,255 hold buffers, 552 spare cells; check-shift-hold failed (8 SE pins, -22.1 ps)
+   * - ``compact_signoff_5``
+     - ``signoff run --record`` on ``compact_5``
+     - +13.4
+     - 0
+     - +3.9 (FF), +21.2 (SS)
+     - 0
+     - 0 judged
+     - SIGNOFF FAIL, 28 passed, failed: gatesim (a null handle in the bench, since nested); 92.05 mW
 ``compact_trial_1`` to ``compact_signoff_3`` are release 1.2, the compact derivative, in a
 development build (12 threads): the trials in :doc:`compact_trials`, the whole flows and their
 sign-offs in :doc:`compact_1` and :doc:`compact_3`. ``compact_release_1`` and
-``compact_release_signoff_1`` are its release run from a clean checkout (:doc:`compact_3`). The slack of the trials and of ``compact_1`` is the flow's own on
+``compact_release_signoff_1`` are its release run from a clean checkout (:doc:`compact_3`).
+``compact_4``, ``compact_5`` and ``compact_signoff_5`` are the first layout with the register
+bridge mend, on a new machine at 12 threads (:doc:`compact_4`). The slack of the trials and of ``compact_1`` is the flow's own on
 OpenRCX extraction, that of the sign-off rows sign-off's.
 
 ``ecn_1`` to ``ecn_10`` are the ECO of release 1.1 on the final database of ``final_4``, in a
@@ -489,5 +515,5 @@ point), so no ECO database was written; its figures are the stage's own view bef
 one OpenRCX extraction in the flow's own session with both corners loaded,
 not from ``signoff``. ``route_1.png`` is the routed layout.
 
-The records: :doc:`compact_trials`, :doc:`compact_1`, :doc:`compact_3`, :doc:`ecn_release`, :doc:`ecn_10`, :doc:`ecn_9`, :doc:`synth_1`, :doc:`place_1`, :doc:`cts_1`, :doc:`cts_skew`,
+The records: :doc:`compact_trials`, :doc:`compact_1`, :doc:`compact_3`, :doc:`compact_4`, :doc:`ecn_release`, :doc:`ecn_10`, :doc:`ecn_9`, :doc:`synth_1`, :doc:`place_1`, :doc:`cts_1`, :doc:`cts_skew`,
 :doc:`cts_scan_order`, :doc:`route_2`, :doc:`signoff_1`, :doc:`signoff_2`, :doc:`signoff_3`.
