@@ -150,7 +150,13 @@ and the bench's new test ``phase == NORMAL && reg_dropped != null &&
 reg_dropped.hold > 0`` reads the null handle, since Verilator does not cut the
 ``&&`` short there. ``eco/reg_bridge_bench.patch`` now nests that test. On the
 mended bench the 12 RTL runs pass, and ``registers`` still fails on release
-1.1's RTL with the same mismatch.
+1.1's RTL with the same mismatch. The gate-level check alone on the mended
+bench and the same GDS (``signoff run --only gatesim``, own ``--out``,
+``compact_gatesim_5``) passed:
+
+::
+
+    PASS  gatesim      24 of 24 items passed, 237 s
 
 .. list-table:: compact_signoff_5, worst slack in ps by mode and corner (sign-off's extraction)
    :header-rows: 1
