@@ -573,8 +573,8 @@ on the westmost M9 VDD strap (x = 6.16 um) at y = 10 um, and the VSS grid
 shifted by half a pitch in x and y (``flow/scripts/bump_sources.tcl``,
 ``signoff/rxv_compact.power.toml``). On this outline that is 12 VDD and 12 VSS
 bumps, and the strip east of the last VDD column (x = 86.16 um) is fed from
-one side. The drop was 2.42% on VDD (at ``u_hot_b3``) and 1.96% on VSS (by the
-clock buffer of ``u_hot_b2``) at 92.15 mW (``compact_signoff_3``, an estimate,
+one side. The drop was 2.41% on VDD (at ``u_hot_b3``) and 2.01% on VSS (by the
+clock buffer of ``u_hot_b2``) at 92.05 mW (``compact_signoff_5``, an estimate,
 since the macros have typical views only). A chip that places the block elsewhere on its bump grid must take the
 drop again.
 
@@ -599,7 +599,7 @@ Known limits
    :header: "Limit", "Figure", "Run"
    :widths: 30, 55, 15
 
-   "Release 1.2 is not released yet", "Its release run ``compact_release_1`` passed the whole sign-off and ``--release`` (92.12 mW, drop 2.42%, setup +19.0 ps at SS), but one FF endpoint, ``ctx_data[81]`` into ``u_ctx_store.held_static[81]``, has +8.2 ps of hold, under the flow's 10 ps margin that release 1.2 keeps. The views of that run are not for integration; a second ECO round is in the flow, and the next release run is to be made", ``compact_release_signoff_1``
+   "Release 1.2 is not released yet", "Its latest layout, ``compact_5``, carries the register bridge mend and passed its whole sign-off in a development build (setup +13.4 ps at SS, hold +3.9 ps at FF, 92.05 mW, drop 2.41%), but no release run has been made of it. Timed with the hand-off shift SDC (``scan_en`` free), 8 scan flops of ``u_ctx_store.held_hot`` miss hold at their SE pins from ``scan_en`` (-22.1 ps at SS, -20.1 ps at FF), and 101 FF endpoints sit under the flow's 10 ps margin. No views of release 1.2 are for integration yet", ``compact_signoff_6``
 
    "Release 1.1 is not signed off", "Sign-off ends SIGNOFF OPEN on one row: its equivalence check leaves the 64 CRC term registers ``u_icrc_check.s2_term`` undecided, at a fixed bound of SAT conflicts. The project's BDD proof (``make ecn-check-bdd``) shows those 64 equal to the patched synthesis, and every other check passes, the comparison with the patched RTL included. Integrate release 1.1 only if the chip accepts that proof in place of sign-off's for these registers", ``ecn_signoff_2``
    "Macro timing and power rest on typical-only views, so they are estimates", "Macro delays derated by 10%. 55.5 of 92.1 mW are in the macros, 33.5 mW from the kit's models and 22.0 mW added on top by sign-off from the specification", ``release_1``

@@ -203,3 +203,54 @@ The descriptor queue (magenta) sits by its pins at the south end of the east
 edge, and the checker (orange) fills the middle of the stream band. The global
 route of ``compact_4``, which ``compact_5`` keeps, had no overflow and is
 fullest in the middle of the stream band.
+
+``make compact-reports`` on ``compact_5`` (hold buffers by endpoint, hold at
+the ports from ``compact_signoff_5``'s tables):
+
+::
+
+    hold-buffers class ports 848
+    hold-buffers class scan_between_clock_nets 57
+    hold-buffers class register_inputs 1350
+    hold-buffers total 2255
+    hold-buffers stage cts 2172
+    hold-buffers stage grt 83
+    port-hold func FF all endpoints: 20710, under 10 ps 101, worst 3.9 ps at u_ctx_store.held_hot[12]$_DFFE_PP_/D from ctx_data[140]
+
+Release 1.0 has 6,048 hold buffers and release 1.1 6,106. The 101 FF
+endpoints under the flow's 10 ps margin are what the ECO rounds lifted in
+``compact_3``, where none was left.
+
+``make compact-handoff COMPACT_RUN=compact_5`` wrote and checked the 12 views
+in ``build/handoff-compact``, the shift SDC with ``scan_en`` free and
+``scan_mode`` held at 1. The view check timed the hand-off netlist with it in
+OpenSTA:
+
+::
+
+    shift-clocks scan flops 9435 (9435 in the chain order), with no clock 0
+    shift-clocks scan ports 56, untimed 0
+    PASS check-handoff 12 files in build/handoff-compact, die 119.232 BY 147.960, 2668 ports
+
+The MANIFEST names ``compact_5``, commit ``d0453f1`` and a clean tree. The
+database itself was built with the scripts of ``9bc8405`` to the route and
+finished with those of ``ae7939a``, which differ only in the ECO switch and
+the bench patch.
+
+compact_signoff_6
+-----------------
+
+The whole sign-off on ``compact_5``'s GDS with the mended bench
+(``signoff run signoff/rxv_compact.toml -j 12``, own ``--out``, no
+``--record``) ended:
+
+::
+
+    PASS  gatesim      24 of 24 items passed, 1141 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS rxv_compact: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+Its record check compared the figures with the rows that ``compact_signoff_5``
+wrote from the same GDS. Its slack, power and drop are those of
+``compact_signoff_5`` above. The project's shift hold check still fails on
+this database (see compact_5), and the FF margin of 10 ps is not met.

@@ -426,11 +426,19 @@ layout-image``).
      - 0
      - 0 judged
      - SIGNOFF FAIL, 28 passed, failed: gatesim (a null handle in the bench, since nested); 92.05 mW
+   * - ``compact_signoff_6``
+     - whole ``signoff run`` on ``compact_5``, mended bench
+     - +13.4
+     - 0
+     - +3.9 (FF), +21.2 (SS)
+     - 0
+     - 0 judged
+     - SIGNOFF PASS, 30 passed; 92.05 mW
 ``compact_trial_1`` to ``compact_signoff_3`` are release 1.2, the compact derivative, in a
 development build (12 threads): the trials in :doc:`compact_trials`, the whole flows and their
 sign-offs in :doc:`compact_1` and :doc:`compact_3`. ``compact_release_1`` and
 ``compact_release_signoff_1`` are its release run from a clean checkout (:doc:`compact_3`).
-``compact_4``, ``compact_5`` and ``compact_signoff_5`` are the first layout with the register
+``compact_4``, ``compact_5``, ``compact_signoff_5`` and ``compact_signoff_6`` are the first layout with the register
 bridge mend, on a new machine at 12 threads (:doc:`compact_4`). The slack of the trials and of ``compact_1`` is the flow's own on
 OpenRCX extraction, that of the sign-off rows sign-off's.
 

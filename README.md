@@ -10,7 +10,7 @@ Release 1.1 adds the ECN congestion mark: descriptor bit 89 (`ecn_ce`) is set fo
 
 Release 1.2 is the compact derivative `rxv_compact`: release 1.1's function on a die of 119.232 x 147.960 um (17,641.6 um2, 15% below release 1.0), laid out again from synthesis with a floorplan planned from the data flow, hold buffers cut at their causes and 552 spare cells for metal-only ECOs (`doc/specification.rst`, Release 1.2). It is the first release with the register bridge mend (`eco/reg_bridge_rtl.patch`): an access starts only when `reg_req` rises, so a request held past `reg_ack` is no longer served a second time (`doc/interface.rst`, Registers). Releases 1.0 and 1.1, already handed off, keep that bug, and their requester must drop `reg_req` by the second cycle after `reg_ack`. `make compact COMPACT_RUN=NAME` builds release 1.2 in `build/compact` from its patched sources (`make compact-src`): synthesis, floorplan, placement, scan, clock tree, route, fill and GDS, the project's checks, `signoff run signoff/rxv_compact.toml`, the hand-off views in `build/handoff-compact` and the reports. Its settings are in `flow/compact/`. The post-route ECO rounds stay in the tree behind `COMPACT_ECO_ROUNDS=2`, outside the default build and CI, since on the layout with the mend they took setup from +13.4 to -43.3 ps (`runs/compact_4.rst`). They last ran in `compact_4` at commit `9bc8405`. `make release-guard` shows that every file that releases 1.0 and 1.1 build from is as at `3a225de` or listed with its reason in `flow/release_accepted.txt`.
 
-Release 1.2 is not signed off yet. Its latest development build, `compact_5` (the routed database of `compact_4`, finished without ECO, scripts of the head commit), is described in `runs/compact_4.rst` with its sign-off `compact_signoff_5`, and what stays open is listed under Open and known limits. The earlier development build `compact_3` and its release run `compact_release_1` (`runs/compact_3.rst`) were built without the mend.
+The development build `compact_5` (the routed database of `compact_4`, finished without ECO) and its whole sign-off on the mended bench, `compact_signoff_6`, ended `SIGNOFF PASS rxv_compact: 30 passed` (`runs/compact_4.rst`). Release 1.2 is not released yet: no release run from a clean checkout has been made of it, and the items under Open and known limits stay open. The earlier development build `compact_3` and its release run `compact_release_1` (`runs/compact_3.rst`) were built without the mend.
 
 Release 1.0 was built by `make signoff` from a clean checkout with an empty build folder at commit `a393798`. Its whole `signoff` run on that GDS, `signoff_4`, ended `SIGNOFF PASS rxv: 30 passed` (frozen, antenna, rebuilt and levels not applicable). `signoff run --release` on the same GDS, `release_1`, ended `SIGNOFF PASS` with nothing open. `signoff/pending` holds no row for release 1.0. The outline is held to the locked goal of 20,856 um2. Both latencies are unchanged: a beat leaves 8 cycles after it enters (9 allowed), and the static context is read in one cycle with the bank select. The figures rest on the macros' typical-only timing views and on the kit's and the requirements' macro power, so they are estimates. `runs/signoff_4.rst` is the record of release 1.0, `runs/eco_7.rst` that of its post-route ECO, and `runs/ecn_9.rst` and `runs/ecn_10.rst` those of release 1.1.
 
@@ -18,19 +18,19 @@ The RTL of release 1.0 is frozen (`doc/specification.rst`, RTL freeze), and rele
 
 ## Targets and results
 
-Release 1.0 figures are from the build of `a393798` (runs `route_5`, `eco_8`, `final_4`, `signoff_4`, `release_1`). Release 1.1 figures are from the ECO run `ecn_10` on the final database of `final_4` and its sign-off run `ecn_signoff_2`, made with the scripts of `abac8ef` in a development build. The release build of `3a225de` (`ecn_11`, `ecn_release_1`) gave the same final database bit for bit. Release 1.2 figures are from the development build `compact_5` (the routed database of `compact_4` finished without ECO) and its sign-off `compact_signoff_5`, the first layout with the register bridge mend (`runs/compact_4.rst`). It is not a release. `compact_3` and its release run, without the mend, are given in `runs/compact_3.rst`.
+Release 1.0 figures are from the build of `a393798` (runs `route_5`, `eco_8`, `final_4`, `signoff_4`, `release_1`). Release 1.1 figures are from the ECO run `ecn_10` on the final database of `final_4` and its sign-off run `ecn_signoff_2`, made with the scripts of `abac8ef` in a development build. The release build of `3a225de` (`ecn_11`, `ecn_release_1`) gave the same final database bit for bit. Release 1.2 figures are from the development build `compact_5` (the routed database of `compact_4` finished without ECO), the first layout with the register bridge mend, and its sign-offs `compact_signoff_5` (`--record`) and `compact_signoff_6` (whole, mended bench) (`runs/compact_4.rst`). It is not a release. `compact_3` and its release run, without the mend, are given in `runs/compact_3.rst`.
 
 | Target | Limit | Release 1.0 | Release 1.1 | Release 1.2 | Run |
 |---|---|---|---|---|---|
 | Die | 1.0 and 1.1: at most 20,856 um2; 1.2: at most 17,700 um2 | 129.60 x 160.92 um (20,855.2 um2) | the same, frozen | 119.232 x 147.960 um (17,641.6 um2) | `release_1`, `ecn_signoff_2`, `compact_signoff_5` |
 | Utilization | 1.0: 52% at floorplan; 1.2: 62% | 52.1% at floorplan | 57% routed (7,244 um2 of cells, 3,933 um2 of macros in 19,619 um2) | 62.1% at floorplan, 66.8% routed (7,097 um2 of cells, 3,933 um2 of macros in 16,506 um2) | `final_4`, `ecn_signoff_2`, `compact_signoff_5` |
 | Cells | about 50,000 instances | 39,925 synthesized, 49,885 placed | 40,247 synthesized, 50,387 placed | 40,433 synthesized, 47,108 standard cells in the final database | the same, and `make check-slvt` on `compact_5` |
-| Hold buffers | 1.2: at most 4,500 | 6,048 | 6,106 | 2,255 (2,172 at the tree, 83 at global route, no ECO) | `make report-hold-buffers` on `final_4` and `ecn_10`; the flow logs of `compact_4` |
+| Hold buffers | 1.2: at most 4,500 | 6,048 | 6,106 | 2,255 (2,172 at the tree, 83 at global route, no ECO) | `make report-hold-buffers` on `final_4`, `ecn_10`, `compact_5` |
 | Spare cells | 1.2: about 1% of instances | none | none | 552 in 46 clusters, every point within 14.59 um of one | `make check-spares` on `compact_5` |
 | Setup WNS, func SS / TT / FF | 1.0 GHz at SS, 0.63 V, 100 C | +23.1 / +114.1 / +157.7 ps | +13.4 / +115.2 / +157.2 ps | +13.4 / +103.2 / +149.5 ps | `release_1`, `ecn_signoff_2`, `compact_signoff_5` |
 | Setup WNS, shift SS / TT / FF | 100 MHz | +813.7 / +872.1 / +904.0 ps | +812.0 / +871.3 / +903.8 ps | +796.4 / +860.4 / +896.0 ps | the same |
 | Hold WNS, SS / TT / FF, both modes | no violation | +13.3 / +13.3 / +6.2 ps | +18.0 / +17.0 / +9.9 ps | +21.2 / +13.2 / +3.9 ps | the same |
-| Hold margin at FF | 1.2: no endpoint under the flow's 10 ps | 27 endpoints under it | 3 under it | not met (worst +3.9 ps, `ctx_data[140]` into `u_ctx_store.held_hot[12]`) | the same |
+| Hold margin at FF | 1.2: no endpoint under the flow's 10 ps | 27 endpoints under it | 3 under it | 101 endpoints under it (worst +3.9 ps, `ctx_data[140]` into `u_ctx_store.held_hot[12]`) | the same |
 | Slew and capacitance | Liberty's and the SDC's limits | 0 pins over | 0 pins over | 0 pins over | the same |
 | Power on the workload | 1.2: at most 92.25 mW | 92.1 mW | 92.2 mW | 92.05 mW | the same (estimates, typical-only macro views) |
 | Static IR drop | 3% per rail | 2.20% | 2.20% | 2.41% VDD, 2.01% VSS (12 bumps of each rail) | the same (estimates) |
@@ -40,10 +40,10 @@ Release 1.0 figures are from the build of `a393798` (runs `route_5`, `eco_8`, `f
 | DRC | no class beyond a stock block's | 0 judged markers | 0 judged markers | 0 judged markers | `release_1`, `ecn_signoff_2`, `compact_signoff_5` |
 | Scan chains | at most 400 flops, one domain each | 28 chains, 9,338 flops | 28 chains, 9,388 flops | 28 chains, 9,435 flops (46 spare flops) | `make check-scan-shift` |
 | Equivalence | the netlist proves against its synthesis | passed | no register differs; 64 CRC term registers undecided (open, `tool:` row), proved by `make ecn-check-bdd` | passed, against its own synthesis | the same |
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 30 passed | SIGNOFF OPEN (the tool row) | SIGNOFF FAIL, 28 passed, failed: gatesim, on a bench fault since mended (gatesim alone on the mended bench: see `runs/compact_4.rst`) | `release_1`, `ecn_signoff_2`, `compact_signoff_5` |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 30 passed | SIGNOFF OPEN (the tool row) | SIGNOFF PASS, 30 passed, on the mended bench (`compact_signoff_5` before it: 28 passed, gatesim failed on the bench fault) | `release_1`, `ecn_signoff_2`, `compact_signoff_6` |
 | ECO, frozen | 1.1: placement, pins, pin order, outline kept | | kept; cells moved 0, added 895, nets rerouted 2,180 | | `ecn_signoff_2` |
 
-Runs are recorded in `runs/runs.rst`, with the records `runs/signoff_4.rst` (release 1.0), `runs/ecn_9.rst` and `runs/ecn_10.rst` (the ECO) and `runs/ecn_release.rst` (the release run of both). `runs/signoff.csv` holds the figures that `signoff run --record` wrote: the `rxv` rows on the GDS of `final_4`, the `rxv_ecn` rows on that of `ecn_10` (`ecn_signoff_2`) and the `rxv_compact` rows on that of `compact_3` (`compact_signoff_3`). The records of release 1.2 are `runs/compact_trials.rst`, `runs/compact_1.rst` and `runs/compact_3.rst`.
+Runs are recorded in `runs/runs.rst`, with the records `runs/signoff_4.rst` (release 1.0), `runs/ecn_9.rst` and `runs/ecn_10.rst` (the ECO) and `runs/ecn_release.rst` (the release run of both). `runs/signoff.csv` holds the figures that `signoff run --record` wrote: the `rxv` rows on the GDS of `final_4`, the `rxv_ecn` rows on that of `ecn_10` (`ecn_signoff_2`) and the `rxv_compact` rows on that of `compact_5` (`compact_signoff_5`). The records of release 1.2 are `runs/compact_trials.rst`, `runs/compact_1.rst`, `runs/compact_3.rst` and `runs/compact_4.rst`.
 
 <img src="runs/ecn_10_eco_cells.png" width="360" alt="layout of ecn_10 with the 895 cells that the ECO added in red">
 
@@ -53,7 +53,7 @@ The ECO's cells in run `ecn_10`: counter 16 and the new read select beside the e
 
 Release 1.2 is open. These are its items:
 
-- Not signed off: `compact_signoff_5` on `compact_5` ended `SIGNOFF FAIL rxv_compact: 28 passed; failed: gatesim`. Every gate-level run stopped at a null handle in the new bench code, which Verilator reaches when `reg_ack` starts high in the all-ones run; the bench patch now nests that test. The `gatesim` check run alone on the mended bench is given in `runs/compact_4.rst`, and no whole sign-off has run on it yet.
+- No release run: `compact_5` passed its whole sign-off in a development build (`compact_signoff_6`), but no clean checkout has built release 1.2 from synthesis with the mend, and `--release` has not run on it.
 - Shift hold with `scan_en` free: `make check-shift-hold` on `compact_5` fails, -22.1 ps at SS and -20.1 ps at FF, at the SE pins of 8 scan flops of `u_ctx_store.held_hot` fed from `scan_en`. Sign-off's shift mode holds `scan_en` at 1 and does not time these paths, but the hand-off shift SDC now does. In `compact_3` the post-route ECO repaired hold in shift with `scan_en` free.
 - Post-route ECO: on `compact_4` round 1 took setup from +13.4 to -12.0 ps and round 2 to -43.3 ps, both on a select net of 92 sinks ahead of `desc_data` with about 170 ps of wire to its far sinks (`runs/compact_4.rst`). Until the rounds keep their setup, `make compact` finishes the routed database without them, so the FF hold margin of 10 ps is not met (worst +3.9 ps).
 - Two builds of one commit at 12 threads (`compact_3` and `compact_release_1`) agree bit for bit up to placement, but their tree stage databases differ in the order of one net's pins and of the supply nets' connections, so that their routes and figures differ. The cause is not traced, so a development build does not foretell the release build exactly.
