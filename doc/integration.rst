@@ -359,10 +359,8 @@ Neighbouring units
   banks, never for traffic on its own QP.
 * ``pt_out`` is ``pt_in`` two ``clk_pt`` edges later. The bus carries no valid
   bit, and the block does not read it.
-* ``reg_ack`` comes within the bound of :doc:`interface` (section Registers).
-  From release 1.2 on, ``reg_req`` may stay high for any number of cycles after
-  ``reg_ack``. In releases 1.0 and 1.1 it must be low again by the second cycle
-  after ``reg_ack``, or the access is served a second time.
+* ``reg_ack`` comes within the bound of :doc:`interface` (section Registers),
+  which also says how long ``reg_req`` may stay high after it in each release.
 
 Resets
 ------

@@ -715,8 +715,12 @@ While a domain is in reset its ports accept nothing. ``tx_valid``,
 that was open when the core reset began is lost, and its later segments are
 idle or orphan ends. A register access that is in flight when either reset
 begins is abandoned. If the requester still holds ``reg_req``, the access is
-served once both domains are out of reset. An access that arrives while the
-core domain is in reset waits until it leaves reset.
+served once both domains are out of reset. An access is no longer in flight
+once its ``reg_ack`` has been presented, so a ``reg_req`` held past its
+``reg_ack`` through a reset of either domain gets no second access. An access
+that arrives while the core domain is in reset waits until it leaves reset.
+From release 1.2 on, ``clk_reg`` must sample ``reg_req`` low at least once
+after power-up before the first access.
 
 A core reset clears the register side on ``clk_reg`` edges, so the register
 port counts its third edge and *E0* on ``clk_reg``. If the requester lets go of

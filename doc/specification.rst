@@ -684,20 +684,20 @@ Release 1.2
 
 Release 1.2 is the compact derivative ``rxv_compact``: release 1.1's function
 (release 1.0's RTL with ``eco/ecn_rtl.patch``) and release 1.0's limits, laid
-out again from synthesis on a die of at most 17,700 um2, 15% below release
-1.0. It also carries the register bridge mend of ``eco/reg_bridge_rtl.patch``,
-whose reason is a failing test. The bridge started a new access whenever
-``reg_req`` was still high once its acknowledge had crossed back, so a request
-held two or more ``clk_reg`` cycles past ``reg_ack`` was served again. A
-register-side flop (``answered_q``) is now set when the access is answered and
-cleared while ``reg_req`` is low, and it holds the next access off until
-``reg_req`` rises again. The late-drop part that ``eco/reg_bridge_bench.patch``
-adds to the bench's ``registers`` run fails without the mend and passes with
-it. Its flow settings are in ``flow/compact/``, whose ``config.mk`` includes
-release 1.0's ``flow/config.mk`` and sets again only what differs, so that
-releases 1.0 and 1.1 build as before. Its sign-off configuration is
-``signoff/rxv_compact.toml`` with the locked ``signoff/rxv_compact.limits.toml``,
-which adds a power goal of 92.25 mW on the workload (release 1.1's figure).
+out again from synthesis on a die of at most 17,700 um2, 15% below release 1.0.
+It also carries the register bridge mend of ``eco/reg_bridge_rtl.patch``: a
+register-side flop (``answered_q``), which no reset clears, is set when
+``reg_ack`` is presented and cleared while ``reg_req`` is low, and it holds the
+next access off until ``reg_req`` rises again (:doc:`interface`, sections
+Registers and Resets). Its flow settings are in ``flow/compact/``, whose
+``config.mk`` includes release 1.0's ``flow/config.mk`` and sets again only
+what differs, so that releases 1.0 and 1.1 build as before. The flow reads
+``constraints/rxv_compact_flow.sdc``, the functional constraints with hold from
+``scan_en`` and ``scan_mode`` timed as the shift constraints with both free
+time it, so that its hold repair covers the scan flops' SE pins. Its sign-off
+configuration is ``signoff/rxv_compact.toml`` with the locked
+``signoff/rxv_compact.limits.toml``, which adds a power goal of 92.25 mW on the
+workload (release 1.1's figure).
 
 Outline
 ~~~~~~~

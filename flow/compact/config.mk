@@ -6,6 +6,12 @@ include $(dir $(lastword $(MAKEFILE_LIST)))../config.mk
 
 export RXV_COMPACT = $(RXV_ROOT)/flow/compact
 
+# CONSTRAINTS
+# The functional constraints with hold from scan_en and scan_mode timed as in shift, so that the
+# flow's hold repair covers the scan flops' SE pins that the shift constraints with scan_en free time
+# (constraints/rxv_compact_flow.sdc). RXV_SDC follows SDC_FILE (flow/config.mk).
+export SDC_FILE = $(RXV_ROOT)/constraints/rxv_compact_flow.sdc
+
 # FLOORPLAN
 # Core 114.912 x 143.640 um (H/W 1.25) inside the margin of release 1.0: die 119.232 x 147.960 um,
 # 17,641.6 um2, under the derivative's limit of 17,700 um2. The core is the largest that keeps H/W 1.25
