@@ -334,6 +334,87 @@ same reason the patch tests the handle of the last dropped access in a nested
 ``if``: gate-level simulation with every flop starting at 1 has ``reg_ack``
 high before any request, and the single condition read a null handle there.
 
+The ``reset`` run then goes on with requests held through a reset. An access
+that has had its ``reg_ack`` is no longer in flight, so a reset does not make
+it due again (:doc:`interface`, sections Registers and Resets). Each case has
+one 20 ns reset of one domain:
+
+* A read of ``ID`` and a clear of a counter, each held 40 ``clk_reg`` cycles
+  past ``reg_ack``, with a core reset and, apart, a register reset that begins
+  2, 3, 4 or 5 cycles after ``reg_ack``.
+* After the clear through a register reset, counter 1 must count all of 250
+  ``PASS`` verdicts that start right after ``reg_ack``. A core reset clears
+  the counters and makes every QP invalid, so no ``PASS`` verdict comes soon
+  enough after it to show a second clear. In that case the clear is of
+  counter 0 (``PACKETS``), which counts a packet whatever its verdict, with
+  300 packets arriving through the reset. Counter 0 must then hold every
+  packet that ended after the reset.
+* An ``ID`` read held 4 to 24 cycles past ``reg_ack`` through a core reset
+  that begins 2 to 5 cycles after it, then ``reg_req`` low for one cycle and
+  a read of ``PARAMS``. It must return 0x02000008, the QP count and the depth
+  that ``PARAMS`` gave at start-up, so a stale ``reg_ack`` of the ``ID`` read
+  taken as its answer fails.
+* As controls, a read of ``ID`` and a clear of counter 1 in flight when a
+  reset of either domain begins, with ``reg_req`` held. Each must be served
+  once after the reset, and is then held 40 cycles past its ``reg_ack``.
+
+A second ``reg_ack`` for one rise of ``reg_req``, a ``reg_ack`` while
+``reg_req`` is low, a missing ``reg_ack`` or a wrong value fails. The
+``clk_reg`` phase moves between groups of cases, as in the late drops. The
+104 cases add about 0.3 s to the ``reset`` run, and they run alone with
+``+test=reg_reset_held``. On the bridge of ``9bc8405`` the ``reset`` run
+fails at its first case::
+
+  MISMATCH at 8344.983 ns, core cycle 8345: clk_reg 0.983 ns after clk_core, register reset 2 clk_reg cycles after reg_ack: second reg_ack for one rise of reg_req, 12 clk_reg cycles after the first (read of 0000, reg_req dropped 39 cycles late)
+
+With the present mend all 12 runs pass. The cases' results on that bridge, one
+by one, are in ``runs/compact_6.rst``.
+
+The same run ends with requests raised during a reset. A read of ``PARAMS`` or
+a clear of counter 1 is in flight when a 20 ns reset of either domain begins,
+and the first ``clk_reg`` edge that samples the reset low comes 1 to 8 edges
+after the first that samples ``reg_req`` high. For a core reset this is the
+edge at which the register side takes ``rst_core_n``. The requester drops
+``reg_req`` at the first or the second edge that samples the reset low, then
+raises a read of ``ID`` or a clear of counter 0 (``PACKETS``) 0 to 3 cycles
+later and holds it. The new request therefore rises before the port is out of
+reset, at the latest in the cycle before *E0* + 2. Each domain, access, drop
+and delay steps the reset from 1 edge after the request up to the first offset
+at which the first access is answered before the reset begins. The checks are:
+
+* The new request gets exactly one ``reg_ack``, after both domains are out of
+  reset and within 12 cycles of *E0* + 2 on ``clk_reg``. It is held 6 cycles
+  past it, and the port then stays idle for 16 cycles.
+* ``ID`` must read 0x52585601, and after the clear counter 0 must count
+  exactly the 100 packets sent from its ``reg_ack`` on.
+* In the three edges from the first that samples the reset low, where the
+  outputs are free, a ``reg_ack`` while the first access is still held is
+  taken as its answer, as everywhere in the bench. Once it has been dropped,
+  one ``reg_ack`` in those edges is taken as its late acknowledge, whether
+  ``reg_req`` is low or already high again. Any other ``reg_ack`` fails.
+
+Two rules of the whole bench change with these cases, both from
+:doc:`interface`. A request that rose while a reset held the register port is
+not answered by a ``reg_ack`` that comes before both domains are out of reset.
+This also covers the request that the ``reset`` run raises over an access it
+drops in a register reset. After a core reset the acknowledge bound now counts
+from *E0* + 2 on ``clk_reg``, where it counted from *E0* + 2 on ``clk_core``.
+
+Each domain and access gets its own ``clk_reg`` phase, four in a run. At seed
+9 the part has 108 cases (about 25 us of simulated time, 0.3 s at the bench's
+usual speed). In 50 of them the first access was answered in the three free
+edges, and in 16 its late ``reg_ack`` came at the first edge that sampled
+``reg_req`` low. On a mend that sets the answered flag from any ``reg_ack``,
+the ``reset`` run fails at the first case of the part that meets such a late
+``reg_ack``::
+
+  MISMATCH at 32569.637 ns, core cycle 32570: clk_reg 0.637 ns after clk_core, register reset 2 edges into a read, reg_req let go at reset edge 1 and raised again 0 cycles later: no reg_ack within 12 clk_reg cycles of a request to 0000
+
+The bridge of ``9bc8405`` passes this part alone and fails the run at the held
+cases above. With the present mend all 12 runs pass, the ``reset`` run passes
+at seeds 1 to 60 and ``+test=reg_reset_held`` at seeds 1 to 20. The seed
+sweeps of both bridges are in ``runs/compact_6.rst``.
+
 What is new besides is the layout, and the checks follow it:
 
 * CI runs the derivative's flow through global placement, the floorplan and
@@ -369,7 +450,18 @@ Weaknesses
   which leaves no low cycle between the two. No run queues an access that
   early.
 * ``make bench-macros`` and ``bench-faults`` build the base bench, so they do
-  not include the late drops.
+  not include the late drops or the requests held through or raised during a
+  reset.
+* A read or clear held through a reset, or raised during one, runs at four
+  ``clk_reg`` phases in a run, and only with resets of the minimum length.
+* With the present mend the late ``reg_ack`` of a dropped access came only at
+  the second edge of the reset, at all nine ``clk_reg`` phases. After a drop
+  at the second edge the first access was still held there and took that
+  ``reg_ack`` as its answer, so a drop at the second edge never met a late
+  ``reg_ack`` while ``reg_req`` was low.
+* A ``reg_ack`` in the three free edges of a reset is taken as the answer of
+  the access still held then, and its read value is checked, although
+  :doc:`interface` leaves the outputs free there.
 * Macro reads and writes are compared only over the part of a run after its
   last core reset, and only in ``make bench-macros``, which CI does not run.
   They are not compared on the netlists.
