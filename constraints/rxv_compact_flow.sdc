@@ -11,13 +11,17 @@ if {[info exists ::env(RXV_SDC)]} {
 }
 
 # TEST PORTS
-# As in rxv_shift.sdc with scan_en free: no earlier than the mean clock arrival of the domain that
-# captures, and each domain against its own clock only. Setup keeps rxv_func.sdc's bound of one
-# clk_core period.
+# Hold as in rxv_shift.sdc with scan_en free: no earlier than the mean clock arrival of the domain
+# that captures, and each domain against its own clock only. Setup keeps rxv_func.sdc's bound of one
+# clk_core period from time zero, which needs a maximum arrival without a clock: with the clocked
+# minimum ones alone OpenSTA finds no setup path from either port, and the flow of compact_6b then
+# chained the buffers of scan_en 22 deep (2.5 ns against that bound).
 unset_path_exceptions -hold -from [get_ports {scan_en scan_mode}]
 foreach clock {clk_core clk_pt clk_reg} {
   set_input_delay {*}[at_mean_arrival $clock] -min 0 -add_delay [get_ports {scan_en scan_mode}]
 }
+# scan_en, scan_mode: setup from time zero, as in rxv_func.sdc
+set_input_delay -max 0 -add_delay [get_ports {scan_en scan_mode}]
 foreach launch {clk_core clk_pt clk_reg} {
   foreach capture {clk_core clk_pt clk_reg} {
     if {$launch ne $capture} {
