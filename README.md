@@ -8,7 +8,7 @@ Layout of run `final_4` after routing and fill, with standard cells coloured by 
 
 Release 1.1 adds the ECN congestion mark: descriptor bit 89 (`ecn_ce`) is set for a packet whose IP ECN field is at Congestion Experienced, and event counter 16 (`ECN_CE`, 0x0140) counts the marked descriptors (`doc/interface.rst`, Release 1.1). It is built as an ECO on release 1.0's final database. The RTL and test change is a patch in `eco/` that make applies to a copy of the sources, so the RTL and scripts of release 1.0 stay as they are and `make signoff` still builds release 1.0. `make ecn` takes release 1.0's final database (building it when it is missing) through the ECO, its sign-off `signoff/rxv_ecn.toml`, the project's checks and the hand-off views. The figures of release 1.1 below come from the ECO run `ecn_10` and its sign-off `ecn_signoff_2` in a development build. The release run from one clean checkout of `3a225de` (`runs/ecn_release.rst`) built release 1.0 with `make signoff` (`SIGNOFF PASS rxv: 30 passed`, databases equal bit for bit to `release_1`'s) and then release 1.1 with `make ecn`, whose final database equals `ecn_10`'s bit for bit. Release 1.1 is not signed off: its sign-off ends `SIGNOFF OPEN`, since sign-off's equivalence check leaves the 64 CRC term registers of the ICRC checker undecided. That is a `tool:` row in `signoff/pending`, and the project's BDD proof `make ecn-check-bdd` stands in for those registers (see Open and known limits). Every other check passes, the comparison with the patched RTL included.
 
-Release 1.2 is the compact derivative `rxv_compact`: release 1.1's function on a die of 119.232 x 147.960 um (17,641.6 um2, 15% below release 1.0), laid out again from synthesis with a floorplan planned from the data flow, hold buffers cut at their causes and 552 spare cells for metal-only ECOs (`doc/specification.rst`, Release 1.2). It is the first release with the register bridge mend (`eco/reg_bridge_rtl.patch`): an access starts only when `reg_req` rises, so a request held past `reg_ack` is no longer served a second time (`doc/interface.rst`, Registers). Releases 1.0 and 1.1, already handed off, keep that bug, and their requester must drop `reg_req` by the second cycle after `reg_ack`. `make compact COMPACT_RUN=NAME` builds release 1.2 in `build/compact` from its patched sources (`make compact-src`): synthesis, floorplan, placement, scan, clock tree, route, fill and GDS, the project's checks, `signoff run signoff/rxv_compact.toml`, the hand-off views in `build/handoff-compact` and the reports. Its settings are in `flow/compact/`. The post-route ECO rounds stay in the tree behind `COMPACT_ECO_ROUNDS=2`, outside the default build and CI, since on the layout with the mend they took setup from +13.4 to -43.3 ps (`runs/compact_4.rst`). They last ran in `compact_4` at commit `9bc8405`. `make release-guard` shows that every file that releases 1.0 and 1.1 build from is as at `3a225de` or listed with its reason in `flow/release_accepted.txt`.
+Release 1.2 is the compact derivative `rxv_compact`: release 1.1's function on a die of 119.232 x 147.960 um (17,641.6 um2, 15% below release 1.0), laid out again from synthesis with a floorplan planned from the data flow, hold buffers cut at their causes and 552 spare cells for metal-only ECOs (`doc/specification.rst`, Release 1.2). It is the first release with the register bridge mend (`eco/reg_bridge_rtl.patch`): an access starts only when `reg_req` rises, so a request held past its `reg_ack` is not served again, whether or not a reset of either domain comes in between (`doc/interface.rst`, Registers and Resets, which also give the rule for releases 1.0 and 1.1). `make compact COMPACT_RUN=NAME` builds release 1.2 in `build/compact` from its patched sources (`make compact-src`): synthesis, floorplan, placement, scan, clock tree, route, fill and GDS, the project's checks, `signoff run signoff/rxv_compact.toml`, the hand-off views in `build/handoff-compact` and the reports. Its settings are in `flow/compact/`, and its flow reads `constraints/rxv_compact_flow.sdc`, the functional constraints with hold from `scan_en` and `scan_mode` timed as in shift, so that hold repair covers the scan flops' SE pins. The post-route ECO rounds stay in the tree behind `COMPACT_ECO_ROUNDS=2`, outside the default build and CI, since on the layout with the mend they took setup from +13.4 to -43.3 ps (`runs/compact_4.rst`). They last ran in `compact_4` at commit `9bc8405`. `make release-guard` shows that every file that releases 1.0 and 1.1 build from is as at `3a225de` or listed with its reason in `flow/release_accepted.txt`.
 
 The development build `compact_5` (the routed database of `compact_4`, finished without ECO) and its whole sign-off on the mended bench, `compact_signoff_6`, ended `SIGNOFF PASS rxv_compact: 30 passed` (`runs/compact_4.rst`). Release 1.2 is not released yet: no release run from a clean checkout has been made of it, and the items under Open and known limits stay open. The earlier development build `compact_3` and its release run `compact_release_1` (`runs/compact_3.rst`) were built without the mend.
 
