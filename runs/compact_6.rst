@@ -203,11 +203,16 @@ cleared only while ``reg_req`` is low, and the present mend
 Reports
 -------
 
-``make report-hold-buffers`` and ``make report-port-hold`` on ``compact_6``
-and ``compact_signoff_7``'s tables:
+``make compact-reports`` on ``compact_6`` and ``compact_signoff_7``'s tables
+(all four passed; clock tree at SS, hold buffers, power by group, hold at the
+ports):
 
 ::
 
+    clock-tree SS clk_core registers 8230 insertion late min 251.0 max 292.6 mean 268.4 skew 41.7 early min 214.9 max 251.7 mean 231.0 skew 36.7 ps
+    clock-tree SS clk_pt registers 1154 insertion late min 200.7 max 229.0 mean 210.7 skew 28.3 early min 175.0 max 198.6 mean 183.0 skew 23.6 ps
+    clock-tree SS clk_reg registers 52 insertion late min 78.9 max 83.1 mean 80.8 skew 4.2 early min 68.5 max 71.7 mean 69.9 skew 3.2 ps
+    power-groups total 91.882 mW, the tool's 91.882 mW (-0.0000%)
     hold-buffers class macro_inputs 1
     hold-buffers class ports 682
     hold-buffers class scan_between_clock_nets 49
