@@ -685,11 +685,12 @@ Release 1.2
 Release 1.2 is the compact derivative ``rxv_compact``: release 1.1's function
 (release 1.0's RTL with ``eco/ecn_rtl.patch``) and release 1.0's limits, laid
 out again from synthesis on a die of at most 17,700 um2, 15% below release 1.0.
-It also carries the register bridge mend of ``eco/reg_bridge_rtl.patch``: a
-register-side flop (``answered_q``), which no reset clears, is set when
-``reg_ack`` is presented and cleared while ``reg_req`` is low, and it holds the
-next access off until ``reg_req`` rises again (:doc:`interface`, sections
-Registers and Resets). Its flow settings are in ``flow/compact/``, whose
+It also carries the register bridge mend of ``eco/reg_bridge_rtl.patch``: two
+register-side flops, which no reset clears and which are cleared while
+``reg_req`` is low, record that an access started on the present level of
+``reg_req`` (``started_q``) and that its ``reg_ack`` was presented
+(``answered_q``). ``answered_q`` holds the next access off until ``reg_req``
+rises again (:doc:`interface`, sections Registers and Resets). Its flow settings are in ``flow/compact/``, whose
 ``config.mk`` includes release 1.0's ``flow/config.mk`` and sets again only
 what differs, so that releases 1.0 and 1.1 build as before. The flow reads
 ``constraints/rxv_compact_flow.sdc``, the functional constraints with hold from

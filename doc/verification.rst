@@ -362,13 +362,7 @@ A second ``reg_ack`` for one rise of ``reg_req``, a ``reg_ack`` while
 ``reg_req`` is low, a missing ``reg_ack`` or a wrong value fails. The
 ``clk_reg`` phase moves between groups of cases, as in the late drops. The
 104 cases add about 0.3 s to the ``reset`` run, and they run alone with
-``+test=reg_reset_held``. On the bridge of ``9bc8405`` the ``reset`` run
-fails at its first case::
-
-  MISMATCH at 8344.983 ns, core cycle 8345: clk_reg 0.983 ns after clk_core, register reset 2 clk_reg cycles after reg_ack: second reg_ack for one rise of reg_req, 12 clk_reg cycles after the first (read of 0000, reg_req dropped 39 cycles late)
-
-With the present mend all 12 runs pass. The cases' results on that bridge, one
-by one, are in ``runs/compact_6.rst``.
+``+test=reg_reset_held``.
 
 The same run ends with requests raised during a reset. A read of ``PARAMS`` or
 a clear of counter 1 is in flight when a 20 ns reset of either domain begins,
@@ -401,19 +395,10 @@ drops in a register reset. After a core reset the acknowledge bound now counts
 from *E0* + 2 on ``clk_reg``, where it counted from *E0* + 2 on ``clk_core``.
 
 Each domain and access gets its own ``clk_reg`` phase, four in a run. At seed
-9 the part has 108 cases (about 25 us of simulated time, 0.3 s at the bench's
-usual speed). In 50 of them the first access was answered in the three free
-edges, and in 16 its late ``reg_ack`` came at the first edge that sampled
-``reg_req`` low. On a mend that sets the answered flag from any ``reg_ack``,
-the ``reset`` run fails at the first case of the part that meets such a late
-``reg_ack``::
-
-  MISMATCH at 32569.637 ns, core cycle 32570: clk_reg 0.637 ns after clk_core, register reset 2 edges into a read, reg_req let go at reset edge 1 and raised again 0 cycles later: no reg_ack within 12 clk_reg cycles of a request to 0000
-
-The bridge of ``9bc8405`` passes this part alone and fails the run at the held
-cases above. With the present mend all 12 runs pass, the ``reset`` run passes
-at seeds 1 to 60 and ``+test=reg_reset_held`` at seeds 1 to 20. The seed
-sweeps of both bridges are in ``runs/compact_6.rst``.
+9 the part has 108 cases, about 25 us of simulated time. In 50 of them the
+first access is answered in the three free edges, and in 16 its late
+``reg_ack`` comes at the first edge that samples ``reg_req`` low, which is the
+case where a late ``reg_ack`` must not count as the answer to the new request.
 
 What is new besides is the layout, and the checks follow it:
 
