@@ -42,35 +42,50 @@ $(addprefix compact-,$(COMPACT_STAGES)): compact-src
 	$(COMPACT_FLOW) $(patsubst compact-%,%,$@)
 
 # POST-ROUTE ECO
-# Round 1 is release 1.0's ECO stage (flow/rxv.mk) on the routed database. Its route takes hold margin
-# back on nets that it routes again without repairing them: in compact_release_1 the wire of ctx_data[81],
-# split on a pin and routed again shorter, took u_ctx_store.held_static[81] from +11.4 to +8.2 ps at FF,
-# under the flow's 10 ps margin. Round 2 runs the same script (flow/stages/eco_hold.tcl) on round 1's
-# database with its own extraction, in the same variant, so that the finish and sign-off read eco/ as
-# before. It repairs every endpoint under RXV_ECO_HOLD_MARGIN again, and keeps round 1's database when
-# nothing misses. Round 1's result is kept as eco/5_5_eco_round1.odb. The incremental global route
-# starts ahead of the wires' timing there (RXV_ECO_GRT_FIRST): on round 1's database, started after
-# read_spef as in round 1, repair stopped with EST-0104.
+# COMPACT_ECO chooses the stage between route and finish:
+# - slew (the default): one round of release 1.0's ECO stage (flow/rxv.mk, flow/stages/eco_hold.tcl) that
+#   repairs slew and capacitance alone (RXV_ECO_SLEW_ONLY), on the flow's extraction of the routed wires,
+#   to RXV_ECO_SLEW_MARGIN (10%) inside the limits. Placement and global route repair on estimated wires,
+#   which understate the slew at the far loads of a net with many loads: on compact_6's routed wires the
+#   mean rise from driver to worst load was 68 ps on nets of 64 loads or more, against 13 ps estimated,
+#   and three scan_en nets of 77 to 83 SE pins reached 0.308 to 0.333 ns against 0.32 ns
+#   (runs/compact_7.rst). The flow's extraction gave the same slews as sign-off's there. Timing
+#   repair does not run, so that no cell or wire of a timing path is touched for it.
+# - none: the routed database finished as it is (compact_5, compact_6).
+# - rounds: two rounds of the whole ECO stage (slew, setup and hold). In compact_4 round 1 took setup
+#   from +13.4 to -12.0 ps and round 2 to -43.3 ps, on a select net of 92 sinks ahead of desc_data that
+#   they routed again or buffered (runs/compact_4.rst), so they stay outside the default build.
+#   Round 1 is release 1.0's ECO stage on the routed database. Its route takes hold margin back on nets
+#   that it routes again without repairing them: in compact_release_1 the wire of ctx_data[81], split on
+#   a pin and routed again shorter, took u_ctx_store.held_static[81] from +11.4 to +8.2 ps at FF, under
+#   the flow's 10 ps margin. Round 2 runs the same script on round 1's database with its own
+#   extraction, in the same variant, so that the finish and sign-off read eco/ as before. It repairs
+#   every endpoint under RXV_ECO_HOLD_MARGIN again, and keeps round 1's database when nothing misses.
+#   Round 1's result is kept as eco/5_5_eco_round1.odb. The incremental global route starts ahead of
+#   the wires' timing there (RXV_ECO_GRT_FIRST): on round 1's database, started after read_spef as in
+#   round 1, repair stopped with EST-0104.
+COMPACT_ECO ?= slew
 COMPACT_ROUND2 := $(COMPACT_ECO_RESULTS)/5_6_eco_round2.txt
 COMPACT_ECO_ENV = RXV_ECO_SPEF=$(COMPACT_ECO_RESULTS)/5_4_eco_in.spef RXV_ECO_SETUP_MARGIN=$(RXV_ECO_SETUP_MARGIN) \
   RXV_ECO_SLEW_MARGIN=$(RXV_ECO_SLEW_MARGIN)
 
-# Rounds of the post-route ECO: 0 finishes the routed database as it is, 2 runs both rounds. In
-# compact_4 round 1 took setup from +13.4 to -12.0 ps and round 2 to -43.3 ps, on a select net of 92
-# sinks ahead of desc_data that they routed again or buffered (runs/compact_4.rst), so the derivative
-# finishes its routed database until the rounds keep their setup.
-COMPACT_ECO_ROUNDS ?= 0
-
-ifeq ($(COMPACT_ECO_ROUNDS),0)
+ifeq ($(COMPACT_ECO),none)
 compact-eco: compact-route
 	mkdir -p $(COMPACT_ECO_RESULTS) $(COMPACT_ECO_LOGS)
 	cp -p $(COMPACT_RESULTS)/5_route.odb $(COMPACT_RESULTS)/5_route.sdc $(COMPACT_ECO_RESULTS)/
-	echo "ECO: no round (COMPACT_ECO_ROUNDS=0), the routed database finished as it is" | tee $(COMPACT_ECO_RESULTS)/eco_rounds.txt
+	echo "ECO: none (COMPACT_ECO=none), the routed database finished as it is" | tee $(COMPACT_ECO_RESULTS)/eco_rounds.txt
 
 compact-finish: compact-eco
 	$(COMPACT_ORFS) FLOW_VARIANT=eco do-finish
 	$(COMPACT_ORFS) FLOW_VARIANT=eco do-gds
-else
+else ifeq ($(COMPACT_ECO),slew)
+compact-eco: compact-src
+	RXV_ECO_SLEW_ONLY=1 $(COMPACT_FLOW) eco
+	grep -hE '^ECO' $(COMPACT_ECO_LOGS)/5_4_eco.log | tee $(COMPACT_ECO_RESULTS)/eco_rounds.txt
+
+compact-finish: compact-eco
+	$(COMPACT_FLOW) finish
+else ifeq ($(COMPACT_ECO),rounds)
 compact-eco: compact-src
 	$(COMPACT_FLOW) eco
 	$(MAKE) --no-print-directory $(COMPACT_ROUND2)
@@ -94,6 +109,8 @@ $(COMPACT_ROUND2): $(COMPACT_ECO_RESULTS)/5_route.odb
 
 compact-finish: compact-eco
 	$(COMPACT_FLOW) finish
+else
+$(error COMPACT_ECO is slew, none or rounds, not '$(COMPACT_ECO)')
 endif
 
 compact-final-timing:

@@ -8,6 +8,10 @@ set block [ord::get_db_block]
 # read_spef there, repair stops with EST-0104. The database that this script then writes when nothing
 # misses has no fillers, and the caller keeps its input instead. Unset, the script runs as before.
 set grt_first [expr {[info exists ::env(RXV_ECO_GRT_FIRST)] && $::env(RXV_ECO_GRT_FIRST) ne ""}]
+# RXV_ECO_SLEW_ONLY, when set, limits the round to slew and capacitance on the extracted wires: only
+# those misses count, and only repair_design runs, so that timing repair moves no cell or wire of a
+# timing path (the compact derivative's default ECO). Unset, the script runs as before.
+set slew_only [expr {[info exists ::env(RXV_ECO_SLEW_ONLY)] && $::env(RXV_ECO_SLEW_ONLY) ne ""}]
 if {$grt_first} {
   source $::env(FASTROUTE_TCL)
   source $::env(PRE_GLOBAL_ROUTE_TCL)
@@ -53,6 +57,17 @@ set misses [dict create \
   hold $hold_misses \
   slew [sta::max_slew_violation_count] \
   capacitance [sta::max_capacitance_violation_count]]
+if {$slew_only} {
+  # A miss is a pin within the ECO's own margin of its limit, as repair_design works to that margin:
+  # the worst pin's slack as a fraction of its limit against the margin.
+  set margin [expr {$::env(RXV_ECO_SLEW_MARGIN) / 100.0}]
+  puts [format "ECO worst slew %.1f ps against %.1f ps, worst capacitance at %.1f%% of its limit" \
+    [expr {[sta::max_slew_check_limit] - [sta::max_slew_check_slack]}] [sta::max_slew_check_limit] \
+    [expr {100.0 * (1.0 - [sta::max_capacitance_check_slack_limit])}]]
+  set misses [dict create \
+    slew [expr {[sta::max_slew_check_slack_limit] < $margin}] \
+    capacitance [expr {[sta::max_capacitance_check_slack_limit] < $margin}]]
+}
 puts "ECO misses: $misses"
 if {[tcl::mathop::+ {*}[dict values $misses]] == 0} {
   puts "ECO: nothing to repair, the routed database is written unchanged"
@@ -94,8 +109,13 @@ if {!$grt_first} {
   global_route -start_incremental
 }
 repair_design -slew_margin $::env(RXV_ECO_SLEW_MARGIN) -cap_margin $::env(RXV_ECO_SLEW_MARGIN) -verbose
-repair_timing -setup -setup_margin $::env(RXV_ECO_SETUP_MARGIN) -repair_tns 100 -verbose
-repair_timing -hold -hold_margin $hold_margin -verbose
+if {$slew_only} {
+  puts [format "ECO after repair_design: worst slew %.1f ps, setup %.1f ps, hold %.1f ps" \
+    [expr {[sta::max_slew_check_limit] - [sta::max_slew_check_slack]}] [sta::worst_slack -max] [sta::worst_slack -min]]
+} else {
+  repair_timing -setup -setup_margin $::env(RXV_ECO_SETUP_MARGIN) -repair_tns 100 -verbose
+  repair_timing -hold -hold_margin $hold_margin -verbose
+}
 
 # LEGALIZATION
 # Routed cells are locked, so that only new cells move.
