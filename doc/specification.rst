@@ -798,17 +798,24 @@ takes their skew. The derivative removes hold buffers at these causes:
 * Hold repair at the tree stage may use the library's hold cells HB1 to HB4,
   which the platform's dont-use pattern ``*xp*`` bars with the weak cells.
   One gives the delay of two to four BUFx2 in about the same area.
-* The post-route ECO takes every endpoint to 12 ps of hold on the flow's
-  extraction (``RXV_ECO_HOLD_MARGIN``), so that none is under the flow's
-  10 ps margin on sign-off's extraction. It runs in two rounds, the second on
-  the first round's own extraction, since the first round routes again nets
-  that it does not time (wires split on a pin), which took one endpoint of
-  ``compact_release_1`` from +11.4 to +8.2 ps (``runs/compact_3.rst``).
-  On the layout with the register bridge mend both rounds lost setup on the
-  select net of 92 sinks ahead of ``desc_data`` (+13.4 to -43.3 ps,
-  ``runs/compact_4.rst``), so ``make compact`` now finishes the routed
-  database without them (``COMPACT_ECO_ROUNDS``, 0 by default) and the 10 ps
-  margin at FF is not met until they keep their setup.
+* After routing, the ECO stage repairs slew and capacitance alone on the
+  flow's extraction of the routed wires, to 10% inside the limits
+  (``COMPACT_ECO=slew``, the default; ``RXV_ECO_SLEW_MARGIN``). Placement and
+  global route judge slew on estimated wires, which understate the rise to
+  the far loads of a net with many loads about fivefold
+  (``runs/compact_7.rst``). It runs no timing repair, so that no timing path
+  is buffered again for setup.
+* The ECO rounds that also repair setup and hold take every endpoint to 12 ps
+  of hold on the flow's extraction (``RXV_ECO_HOLD_MARGIN``), so that none is
+  under the flow's 10 ps margin on sign-off's extraction. They run in two
+  rounds, the second on the first round's own extraction, since the first
+  round routes again nets that it does not time (wires split on a pin), which
+  took one endpoint of ``compact_release_1`` from +11.4 to +8.2 ps
+  (``runs/compact_3.rst``). On the layout with the register bridge mend both
+  rounds lost setup on the select net of 92 sinks ahead of ``desc_data``
+  (+13.4 to -43.3 ps, ``runs/compact_4.rst``), so ``make compact`` runs them
+  only with ``COMPACT_ECO=rounds``, and the 10 ps margin at FF is not met
+  until they keep their setup.
 
 The largest cause left is the stream pipeline's hops from one stage to the
 next. Each stage has a clock gate of its own and the tree builds a subtree
