@@ -597,7 +597,7 @@ Known limits
    :header: "Limit", "Figure", "Run"
    :widths: 30, 55, 15
 
-   "Release 1.2 is not signed off or released yet", "Its latest layout, ``compact_6``, carries the register bridge mend as it stands. Its whole sign-off fails only ``electrical``: 25 SE pins of pass-through stage flops reach a slew of 0.3334 ns at SS against 0.32 ns, on one buffer of the ``scan_en`` tree (``signoff/pending``). Setup is +23.1 ps at SS and hold +6.1 ps at FF in both modes, also with the hand-off shift SDC (``scan_en`` free); 115 FF endpoints sit under the flow's 10 ps margin; 91.88 mW, drop 2.42%. No release run has been made of it, and no views of release 1.2 are for integration yet", ``compact_signoff_7``
+   "Release 1.2 is signed off in a development build, not released", "Its latest layout, ``compact_7``, carries the register bridge mend as it stands and the slew ECO after routing, and its whole sign-off ends ``SIGNOFF PASS`` with no row in ``signoff/pending``. Setup is +29.7 ps at SS and hold +6.0 ps at FF in both modes, also with the hand-off shift SDC (``scan_en`` free); 112 FF endpoints sit under the flow's 10 ps margin; worst slew 0.2823 ns of 0.32; 91.88 mW, drop 2.42%. ``compact_7`` is ``compact_6``'s routed database with that ECO. No release run from a clean checkout has been made, and no views of release 1.2 are for integration yet", ``compact_signoff_8``
 
    "Release 1.1 is not signed off", "Sign-off ends SIGNOFF OPEN on one row: its equivalence check leaves the 64 CRC term registers ``u_icrc_check.s2_term`` undecided, at a fixed bound of SAT conflicts. The project's BDD proof (``make ecn-check-bdd``) shows those 64 equal to the patched synthesis, and every other check passes, the comparison with the patched RTL included. Integrate release 1.1 only if the chip accepts that proof in place of sign-off's for these registers", ``ecn_signoff_2``
    "Macro timing and power rest on typical-only views, so they are estimates", "Macro delays derated by 10%. 55.5 of 92.1 mW are in the macros, 33.5 mW from the kit's models and 22.0 mW added on top by sign-off from the specification", ``release_1``

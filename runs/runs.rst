@@ -466,13 +466,30 @@ layout-image``).
      - 0
      - 0 judged
      - SIGNOFF FAIL, 28 passed, failed: electrical (slew at 25 SE pins, 0.3334 ns of 0.32, pending); 91.88 mW
+   * - ``compact_7``
+     - final, slew ECO (``COMPACT_ECO=slew``) on ``compact_6``'s routed database
+     - +29.7
+     - 0
+     - +6.0 (FF), +8.3 (SS)
+     - 0
+     - 0
+     - 4 buffers on 4 nets, 168 nets routed again; worst slew 0.2823 ns; check-shift-hold passed (+8.3 SS, +6.0 FF)
+   * - ``compact_signoff_8``
+     - ``signoff run --record`` on ``compact_7``
+     - +29.7
+     - 0
+     - +6.0 (FF), +8.2 (SS)
+     - 0
+     - 0 judged
+     - SIGNOFF PASS, 29 passed; 91.88 mW
 ``compact_trial_1`` to ``compact_signoff_3`` are release 1.2, the compact derivative, in a
 development build (12 threads): the trials in :doc:`compact_trials`, the whole flows and their
 sign-offs in :doc:`compact_1` and :doc:`compact_3`. ``compact_release_1`` and
 ``compact_release_signoff_1`` are its release run from a clean checkout (:doc:`compact_3`).
 ``compact_4``, ``compact_5``, ``compact_signoff_5`` and ``compact_signoff_6`` are the first layout with the register
-bridge mend, on a new machine at 12 threads (:doc:`compact_4`). ``compact_6a`` to ``compact_signoff_7`` are the layout of the mend as it stands (:doc:`compact_6`); the slack of
-``compact_6`` is sign-off's, that of ``compact_6b`` the flow's final timing at func SS. The slack of the trials and of ``compact_1`` is the flow's own on
+bridge mend, on a new machine at 12 threads (:doc:`compact_4`). ``compact_6a`` to ``compact_signoff_7`` are the layout of the mend as it stands (:doc:`compact_6`), and ``compact_7`` and
+``compact_signoff_8`` its slew ECO and sign-off (:doc:`compact_7`); the slack of ``compact_6`` is sign-off's, that of
+``compact_6b`` the flow's final timing at func SS, that of ``compact_7`` the flow's final timing. The slack of the trials and of ``compact_1`` is the flow's own on
 OpenRCX extraction, that of the sign-off rows sign-off's.
 
 ``ecn_1`` to ``ecn_10`` are the ECO of release 1.1 on the final database of ``final_4``, in a
@@ -556,5 +573,5 @@ point), so no ECO database was written; its figures are the stage's own view bef
 one OpenRCX extraction in the flow's own session with both corners loaded,
 not from ``signoff``. ``route_1.png`` is the routed layout.
 
-The records: :doc:`compact_trials`, :doc:`compact_1`, :doc:`compact_3`, :doc:`compact_4`, :doc:`compact_6`, :doc:`ecn_release`, :doc:`ecn_10`, :doc:`ecn_9`, :doc:`synth_1`, :doc:`place_1`, :doc:`cts_1`, :doc:`cts_skew`,
+The records: :doc:`compact_trials`, :doc:`compact_1`, :doc:`compact_3`, :doc:`compact_4`, :doc:`compact_6`, :doc:`compact_7`, :doc:`ecn_release`, :doc:`ecn_10`, :doc:`ecn_9`, :doc:`synth_1`, :doc:`place_1`, :doc:`cts_1`, :doc:`cts_skew`,
 :doc:`cts_scan_order`, :doc:`route_2`, :doc:`signoff_1`, :doc:`signoff_2`, :doc:`signoff_3`.

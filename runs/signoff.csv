@@ -18,19 +18,19 @@ rxv,wire_length_um,414117
 rxv_compact,bench_bytes_per_cycle,64
 rxv_compact,bench_descriptors_per_cycle,1
 rxv_compact,bench_latency_cycles,8
-rxv_compact,cell_area_um2,7159.36
+rxv_compact,cell_area_um2,7161.11
 rxv_compact,core_area_um2,16506
 rxv_compact,die_area_um2,17641.6
 rxv_compact,excepted_endpoints,23954
 rxv_compact,exceptions,24
-rxv_compact,hold_slack_ns,0.006098
+rxv_compact,hold_slack_ns,0.006004
 rxv_compact,max_delays_ns,2.25
 rxv_compact,period_ns,1
-rxv_compact,power_mw,91.8817
-rxv_compact,setup_slack_ns,0.02307
+rxv_compact,power_mw,91.8811
+rxv_compact,setup_slack_ns,0.029733
 rxv_compact,synth_cells,40715
 rxv_compact,timed_endpoints,50879
-rxv_compact,wire_length_um,400627
+rxv_compact,wire_length_um,400665
 rxv_ecn,bench_bytes_per_cycle,64
 rxv_ecn,bench_descriptors_per_cycle,1
 rxv_ecn,bench_latency_cycles,8
