@@ -48,9 +48,11 @@ $(addprefix compact-,$(COMPACT_STAGES)): compact-src
 #   to RXV_ECO_SLEW_MARGIN (10%) inside the limits. Placement and global route repair on estimated wires,
 #   which understate the slew at the far loads of a net with many loads: on compact_6's routed wires the
 #   mean rise from driver to worst load was 68 ps on nets of 64 loads or more, against 13 ps estimated,
-#   and three scan_en nets of 77 to 83 SE pins reached 0.308 to 0.333 ns against 0.32 ns
+#   and three nets of the scan_en tree, of 77 to 83 loads, reached 0.308 to 0.333 ns against 0.32 ns
 #   (runs/compact_7.rst). The flow's extraction gave the same slews as sign-off's there. Timing
-#   repair does not run, so that no cell or wire of a timing path is touched for it.
+#   repair does not run, so a timing path changes only where one of its nets misses slew: in
+#   compact_7 the select net ahead of desc_data took one buffer, and setup at SS went from +23.1 to
+#   +29.7 ps at sign-off.
 # - none: the routed database finished as it is (compact_5, compact_6).
 # - rounds: two rounds of the whole ECO stage (slew, setup and hold). In compact_4 round 1 took setup
 #   from +13.4 to -12.0 ps and round 2 to -43.3 ps, on a select net of 92 sinks ahead of desc_data that

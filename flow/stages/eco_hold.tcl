@@ -9,8 +9,8 @@ set block [ord::get_db_block]
 # misses has no fillers, and the caller keeps its input instead. Unset, the script runs as before.
 set grt_first [expr {[info exists ::env(RXV_ECO_GRT_FIRST)] && $::env(RXV_ECO_GRT_FIRST) ne ""}]
 # RXV_ECO_SLEW_ONLY, when set, limits the round to slew and capacitance on the extracted wires: only
-# those misses count, and only repair_design runs, so that timing repair moves no cell or wire of a
-# timing path (the compact derivative's default ECO). Unset, the script runs as before.
+# those misses count, and only repair_design runs, so that no path is buffered or resized for setup or
+# hold (the compact derivative's default ECO). Unset, the script runs as before.
 set slew_only [expr {[info exists ::env(RXV_ECO_SLEW_ONLY)] && $::env(RXV_ECO_SLEW_ONLY) ne ""}]
 if {$grt_first} {
   source $::env(FASTROUTE_TCL)
