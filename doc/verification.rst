@@ -387,12 +387,12 @@ at which the first access is answered before the reset begins. The checks are:
   one ``reg_ack`` in those edges is taken as its late acknowledge, whether
   ``reg_req`` is low or already high again. Any other ``reg_ack`` fails.
 
-Two rules of the whole bench change with these cases, both from
+Two rules of the whole bench come with these cases, both from
 :doc:`interface`. A request that rose while a reset held the register port is
 not answered by a ``reg_ack`` that comes before both domains are out of reset.
 This also covers the request that the ``reset`` run raises over an access it
-drops in a register reset. After a core reset the acknowledge bound now counts
-from *E0* + 2 on ``clk_reg``, where it counted from *E0* + 2 on ``clk_core``.
+drops in a register reset. After a core reset the acknowledge bound counts
+from *E0* + 2 on ``clk_reg``.
 
 Each domain and access gets its own ``clk_reg`` phase, four in a run. At seed
 9 the part has 108 cases, about 25 us of simulated time. In 50 of them the
